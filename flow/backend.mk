@@ -23,6 +23,11 @@ export BACKEND_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export BACKEND_SRAM_EARLY_PS   = 40
 export BACKEND_SRAM_CLOCK_CELL = BUFx12_ASAP7_75t_L
 
+# The wire from the SRAM clock buffer to its pin takes a repeater of the
+# same cell every this many um, which keeps the pin's slew near that of
+# a register leaf
+export BACKEND_SRAM_CLOCK_SEGMENT_UM = 30
+
 # No SRAM pin may arrive earlier than this below the latest register,
 # which keeps the skew over all sinks under the 80 ps limit. Routed
 # SRAM pins came out up to 30 ps earlier than this stage's estimate,
@@ -46,6 +51,12 @@ export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL \
                   -sink_clustering_max_diameter 60 \
                   -repair_clock_nets
 
+# Leaves whose slowest sink edge is over this estimate at the slow
+# corner are split in two. Routed, the fill register leaves read up to
+# 1.2 times their estimate at TT, against sign-off's 60 ps.
+export BACKEND_LEAF_SLEW_PS    = 40
+export BACKEND_TREE_CELLS      = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
 # The latency balancer pads gated branches in steps of one buffer and
 # can overshoot. Delay buffers above sinks later than this are removed.
 export BACKEND_INSERTION_TARGET_PS = 320
@@ -60,6 +71,15 @@ export TNS_END_PERCENT         = 100
 # report_checks -from may not return. The stage figures come from
 # cts_figures.tcl instead.
 export SKIP_REPORT_METRICS     = 1
+
+# ------------------------------------------------------------------
+# Data slew
+# ------------------------------------------------------------------
+
+# repair_design aims this many percent under the library's 320 ps. With
+# no margin, a return crossbar select of 104 loads read 350 ps at SS
+# and 380 ps at FF once extracted.
+export SLEW_MARGIN             = 20
 
 # ------------------------------------------------------------------
 # Routing

@@ -81,6 +81,71 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ==================================================================
+# Slow leaves
+# ==================================================================
+
+# The fill registers spread over the band, and their leaf clusters came
+# out up to 60 um wide with slews of 66 ps at TT at the clock pins, over
+# sign-off's 60 ps. Each leaf whose estimate here is over the limit gets
+# its driver cloned, and the far half of its sinks, split along the
+# longer side, moves to the clone. Sinks keep their number of stages.
+set leaf_limit $::env(BACKEND_LEAF_SLEW_PS)
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] <= $leaf_limit } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if { [[$driver getMaster] getName] in $::env(BACKEND_TREE_CELLS) } {
+    dict set slow_leaves [$net getName] $net
+  }
+}
+dict for {name net} $slow_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  set clone_net [odb::dbNet_create $block "${name}_split"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm Y] connect $clone_net
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $clone_net
+  }
+
+  # Each driver moves to the middle of its own half
+  foreach inst [list $driver $clone] part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $inst setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+utl::report "[dict size $slow_leaves] clock leaves over $leaf_limit ps split in two"
+
+# ==================================================================
 # SRAM clock pins
 # ==================================================================
 

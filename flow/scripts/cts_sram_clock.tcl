@@ -205,6 +205,48 @@ proc sram_latest_before { candidates target intercept slope } {
   return $best
 }
 
+# Repeaters every segment from the buffer to the pin
+# A single buffer beside a tree net 80 to 175 um away gave the SRAM
+# clock pins slews of 100 to 290 ps at TT, over the SRAM's own 227 ps
+# limit on the longest. The chain is rebuilt whenever the buffer moves.
+set ::sram_segment [ord::microns_to_dbu $::env(BACKEND_SRAM_CLOCK_SEGMENT_UM)]
+proc sram_repeaters { index buffer x y pin_x pin_y } {
+  global sram_chain sram_wires
+  set block [ord::get_db_block]
+  set sram_net [$block findNet "sram_clock_net_$index"]
+  [$buffer findITerm Y] disconnect
+  if { [info exists sram_chain($index)] } {
+    foreach inst $sram_chain($index) {
+      odb::dbInst_destroy $inst
+    }
+    foreach wire $sram_wires($index) {
+      odb::dbNet_destroy $wire
+    }
+  }
+  set sram_chain($index) {}
+  set sram_wires($index) {}
+
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set count [expr {max(0, int(ceil(double($distance) / $::sram_segment)) - 1)}]
+  set previous $buffer
+  for {set step 1} {$step <= $count} {incr step} {
+    set repeater [odb::dbInst_create $block [$buffer getMaster] "sram_clock_repeater_${index}_$step"]
+    set wire [odb::dbNet_create $block "sram_clock_wire_${index}_$step"]
+    $wire setSigType CLOCK
+    [$previous findITerm Y] connect $wire
+    [$repeater findITerm A] connect $wire
+    set fraction [expr {double($step) / ($count + 1)}]
+    $repeater setLocation [expr {$x + round(($pin_x - $x) * $fraction)}] \
+      [expr {$y + round(($pin_y - $y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    lappend sram_chain($index) $repeater
+    lappend sram_wires($index) $wire
+    set previous $repeater
+  }
+  [$previous findITerm Y] connect $sram_net
+  return $count
+}
+
 # Delay model: intercept and slope per corner, in ps and ps/um
 set model [dict create slow {20.0 0.15} fast {10.0 0.08}]
 set reach 80.0
@@ -261,6 +303,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     $input connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set repeaters($index) [sram_repeaters $index $buffer $x $y $pin_x $pin_y]
     set chosen($index) [list [$net getName] $arrival_slow $arrival_fast $distance]
     incr index
   }
@@ -350,8 +393,8 @@ foreach entry $sram_entries {
   lassign $entry inst_name pin_name buffer pin_x pin_y target_slow target_fast requests
   lassign [sram_pin_arrivals "$inst_name/$pin_name"] slow fast
   set count [expr {[dict exists $stages $index] ? [dict get $stages $index] : 0}]
-  utl::report [format "%-34s on %-26s %d delay stages  %5.1f ps for %5.1f (%s)  %5.1f ps for %5.1f (%s)" \
-    $inst_name [lindex $chosen($index) 0] $count $slow $target_slow $slow_corner $fast $target_fast $fast_corner]
+  utl::report [format "%-34s on %-26s %d repeaters %d delay stages  %5.1f ps for %5.1f (%s)  %5.1f ps for %5.1f (%s)" \
+    $inst_name [lindex $chosen($index) 0] $repeaters($index) $count $slow $target_slow $slow_corner $fast $target_fast $fast_corner]
   incr index
 }
 

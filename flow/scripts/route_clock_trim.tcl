@@ -81,7 +81,7 @@ proc trim_cells { pin_name } {
   }
   set cells {}
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
       break

@@ -315,6 +315,25 @@ foreach entry $chains {
 foreach entry $ordered {
   lassign $entry chain clock flops
   set net [scan_port_net $scan_block "scan_in\[$chain\]"]
+
+  # Input buffer at the port
+  # The ports had no load when the flow buffered its inputs, and repair
+  # later buffered only the chains whose first flop is far away.
+  set in_bterm [$scan_block findBTerm "scan_in\[$chain\]"]
+  if { $net == [$in_bterm getNet] } {
+    set first [lindex $flops 0 0]
+    set vt [lindex [split [[$first getMaster] getName] _] end]
+    set buffer [odb::dbInst_create $scan_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] \
+      "scan_in_buffer_$chain"]
+    set buffered_net [odb::dbNet_create $scan_block "scan_in_net_$chain"]
+    set pin_box [$in_bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered_net
+    set net $buffered_net
+  }
+
   foreach flop $flops {
     set inst [lindex $flop 0]
     set scan_pin [$inst findITerm SI]
