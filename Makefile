@@ -2,12 +2,13 @@
 # Makefile   Build, flow, checks and sign-off of tex_sampler
 # ------------------------------------------------------------------
 
-SHELL   := /bin/bash
-CONFIG  := signoff/tex_sampler.toml
-SIGNOFF ?= signoff
-JOBS    ?= 8
+SHELL      := /bin/bash
+CONFIG     := signoff/tex_sampler.toml
+ECO_CONFIG := signoff/tex_sampler_eco.toml
+SIGNOFF    ?= signoff
+JOBS       ?= 8
 
-.PHONY: all ci bench bench-ci early check-floorplan signoff clean
+.PHONY: all ci bench bench-ci bench-eco bench-ci-eco early check-floorplan signoff clean
 
 all: place
 
@@ -18,6 +19,8 @@ all: place
 -include model/murphi/model.mk
 -include flow/flow.mk
 -include flow/backend_stages.mk
+-include eco/eco.mk
+-include flow/views.mk
 
 # ------------------------------------------------------------------
 # Function
@@ -28,6 +31,13 @@ bench:
 
 bench-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The ECO revision's bench runs on the patched copy of the sources
+bench-eco: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench-eco
+
+bench-ci-eco: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco
 
 # ------------------------------------------------------------------
 # Placed design
@@ -45,7 +55,7 @@ check-floorplan: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: bench-ci check-placed check-floorplan early
+ci: bench-ci bench-ci-eco check-placed check-floorplan early
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -53,17 +63,19 @@ ci: bench-ci check-placed check-floorplan early
 
 # The command's verdict and the project's own checks on the final design.
 # Every check runs, and the target fails if any of them failed.
-signoff: final
+signoff: final eco-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
 # The project's own checks on the final design
 # ------------------------------------------------------------------
 
-.PHONY: own-checks scan-shift-check x-after-reset-check picture
+.PHONY: own-checks eco-own-checks scan-shift-check x-after-reset-check picture
 
 # The README's picture, written by the finishing stage's report and
 # reduced with ImageMagick
@@ -78,6 +90,13 @@ scan-shift-check: final
 
 x-after-reset-check: final
 	scripts/x_after_reset_check $(BACKEND_CHECK_ODB)
+
+# The same checks on the ECO's layout, whose chains are the base's
+eco-own-checks: eco-final
+	$(MAKE) --no-print-directory -k scan-shift-check x-after-reset-check \
+	  check-clock-tree check-vt-share check-shift-clock \
+	  BACKEND_CHECK_ODB=$(ECO_RESULTS)/6_final.odb BACKEND_CHECK_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  BACKEND_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef
 
 clean:
 	rm -rf build/*

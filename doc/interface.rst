@@ -803,3 +803,14 @@ these points, and everything else in this document holds for it too:
   revision. Only the timing and the counts differ.
 - BORDER_TAPS counts as before. MERGED, REPLAYS and FILL_DEFERRALS count only
   what the taps that are not border taps do.
+- Without fills, a quad spends L - F + 1 cycles in S2, the largest number of
+  distinct texels that its taps that are not border taps name in one bank, and
+  at least one cycle.
+- The same-texel rule of section 3.7 holds among the taps that are not border
+  taps. A border tap on a served texel is not served and not counted as
+  merged, and a border tap never wins a bank over a higher-numbered tap.
+- A quad of border taps only still counts for ``fill_slot_busy`` from A to L,
+  and for the fill block of section 4.2 as a quad that must leave S2, although
+  it reads nothing.
+- With fewer than 16 lanes, the upper tap of a lane whose lower tap is a border
+  tap is eligible from the first cycle. This case is not simulated.

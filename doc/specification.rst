@@ -1054,20 +1054,46 @@ read. The reassembly needs no change, because the output register returns a
 border tap as zero whatever its slot register holds.
 
 A quad whose taps are all border taps still spends exactly one cycle in S2 and
-returns all lanes zero with every ``ret_border`` bit set. Because the base RTL
-keeps the skip term separate, the change is about 16 AND gates at the pending
-load, with their buffers, and needs no new flop. The border flags come from
-the S1 address logic, so the added gates are timed against the S1 address
-path, which has the least slack (section 12.2).
+returns all lanes zero with every ``ret_border`` bit set. What changes at the
+ports is given in the Coxswain-TEX interface, section 8.
 
-The ECO is a script on the routed base database. The clock tree is frozen and
-at most 200 cells are added or moved. Any new flop joins an existing clock leaf
-net and an existing scan chain. The RTL change is a patch applied to a copy of
-the base RTL, so that the base database still rebuilds. The ECO revision has
-its own sign-off configuration, ``tex_sampler_eco``, with the same limits, a
-frozen table against the base database and an equivalence proof against the
-patched RTL. It is signed off at the same targets. What changes at the ports is
-given in the Coxswain-TEX interface, section 8.
+13.1  RTL patch
+---------------
+
+The base RTL keeps the skip term separate at the pending load, so the patch
+(``eco/rtl.patch``) brings the S1 address stage's border flags out as
+``border_next`` and sets ``skip`` to them. It adds no flop. ``make eco-source``
+copies the base sources and applies ``eco/rtl.patch`` and ``eco/bench.patch``
+to the copy, so that the base database still rebuilds from the frozen RTL. The
+bench patch gives the reference model the ECO's arbitration and adds the
+directed cases of the revision.
+
+13.2  Layout change
+-------------------
+
+The ECO is a script (``eco/eco.tcl``) on a copy of the routed base database.
+Synthesis builds each pending bit's next state as an AO21 of the remaining term
+and the load term (not in reset and loading). The script finds the load term at
+the D pin of the first-cycle register, and on each pending bit's AO21 the one
+input that carries the loading side, which is either the load term or, where
+resizing swapped like pins, the loading net itself. That input is replaced by
+the NOR of its inverse and the tap's border flag, taken at the D pin of the S1
+border register. The change is one inverter for each distinct loading net and
+sixteen NOR gates, 18 cells on the base of run R02. No flop is added, so
+the clock tree and the scan chains are untouched.
+
+The new cells are placed beside the gates they drive. Every other cell is
+locked during legalisation, so that only the new cells move, and the script
+fails if a base cell moves. The nets whose pins changed are routed again
+incrementally, and fill is placed again around the new cells.
+
+The border flags come from the S1 address logic and the load term from the
+intake and the ring's CONTROL register, so the added gates are timed against
+those paths. The patched RTL is synthesised with the base settings, and the
+ECO's layout is proved equivalent to that netlist. The ECO revision has its
+own sign-off configuration, ``tex_sampler_eco``, with the same limits, a frozen
+table against the base database (clock tree, placement, pins and outline) and
+goals of at most 200 cells added and none moved.
 
 14  Protocol models
 ===================
