@@ -97,11 +97,11 @@ export SKIP_ANTENNA_REPAIR     = 1
 # ------------------------------------------------------------------
 
 # Slew is repaired once more on extracted wires, below the library's
-# 320 ps limit for data and sign-off's 60 ps for clock pins, and scan
-# inputs stitched after the port buffering get an input buffer
-export BACKEND_ECO_MAX_SLEW_PS   = 280
-export BACKEND_ECO_CLOCK_SLEW_PS = 55
-export BACKEND_ECO_PORT_BUFFER   = BUFx2_ASAP7_75t_L
+# 320 ps limit. A return crossbar select of 113 loads within 15 um read
+# 336 ps at SS after routing. Hold is repaired with this margin, since
+# SRAM inputs read up to 4.6 ps short at FF once extracted.
+export BACKEND_ECO_MAX_SLEW_PS    = 280
+export BACKEND_ECO_HOLD_MARGIN_PS = 10
 
 # Sinks more than this below the latest are then trimmed by threshold
 # swaps of their clock cells, and SRAM pins that are the latest sink

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# route_eco.tcl   Slew and port-buffer repair on the routed design
+# route_eco.tcl   Slew and hold repair on the routed design
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,89 +43,12 @@ remove_fillers
 source flow/scripts/route_prepare.tcl
 global_route -start_incremental
 
-# Clock nets whose sinks see a slow edge get their driver cloned, and
-# the far half of the sinks, split along the longer side, moves to the
-# clone. The sinks keep the same number of stages.
-set clock_limit $::env(BACKEND_ECO_CLOCK_SLEW_PS)
-set slow_nets {}
-foreach clock [all_clocks] {
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if { [get_property $pin slew_max] > $clock_limit } {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict set slow_nets [$net getName] $net
-    }
-  }
-}
-set clones 0
-dict for {name net} $slow_nets {
-  set driver [[$net getFirstOutput] getInst]
-  set loads {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set far [lrange $loads [expr {[llength $loads] / 2}] end]
-
-  set clone_name "[$driver getName]_clone"
-  set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
-  foreach iterm [$driver getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set clone_net [odb::dbNet_create $block "${name}_clone"]
-  $clone_net setSigType CLOCK
-  [$clone getFirstOutput] connect $clone_net
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    lassign $load iterm x y
-    $iterm disconnect
-    $iterm connect $clone_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $clone setPlacementStatus PLACED
-  incr clones
-}
-global_connect
-utl::report "$clones clock drivers cloned for sinks over $clock_limit ps"
-
 repair_design -verbose
 
-# Scan inputs that reach a flop without an input buffer, because the
-# chains are stitched after the flow buffered the ports
-set port_buffers 0
-foreach port [get_ports scan_in*] {
-  set net [[sta::sta_to_db_port $port] getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set buffered 0
-    }
-  }
-  if { !$buffered } {
-    set name [string map {[ _ ] {}} [get_full_name $port]]
-    insert_buffer -net [$net getName] -buffer_cell $::env(BACKEND_ECO_PORT_BUFFER) \
-      -buffer_name ${name}_input -net_name ${name}_buffered
-    incr port_buffers
-  }
-}
-utl::report "$port_buffers scan input ports buffered"
+# SRAM inputs need 50 ps of hold, and the SRAM clock pins landed up to
+# 20 ps later than their target, so a few address and write data pins
+# read a few ps short once extracted at FF
+repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN_PS) -verbose
 
 # Only new and resized cells may move. A neighbor pushed aside by the
 # legaliser loses its routed pin access, and the router then stopped on
