@@ -31,6 +31,11 @@ the file named in the first column.
    R02 global route           grt         +5.1      0.0         +12.5     0         n/a    48,755  n/a
    R02 detailed route         drt         n/a       n/a         n/a       n/a       0      48,755  n/a
    R02 trimmed, extracted     final       +3.6      0.0         +1.5      n/a       0      48,755  6,016.2
+   R03 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
+   R03 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
+   R03 trimmed, extracted     final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
+   R04 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
+   R04 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -41,4 +46,6 @@ bounded at one core period, and the finished, extracted design meets
 them. R01's DRC count is the router's own; the
 whole sign-off run S01 on that database is described in
 b04_first_signoff.rst, and R02 with its runs S02 and S03 in
-b05_second_signoff.rst. Area after routing is sign-off's cell area.
+b05_second_signoff.rst. R03 with its run S04, and R04, whose routed
+repair stopped in the router, are described in b06_third_signoff.rst.
+Area after routing is sign-off's cell area.
