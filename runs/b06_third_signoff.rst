@@ -128,5 +128,62 @@ attempt:
    [ERROR DRT-1231] Pin u_reassembly.g_tap\[8\].tap_register\[5\]$_DFF_P_/D does not have access point
    Wires of lane_data\[261\] taken off for u_reassembly.g_tap\[8\].tap_register\[5\]$_DFF_P_/D
 
-Each attempt routes the whole die again and took about 60 minutes on this
-machine, so retrying pin by pin does not converge in a useful time.
+The third attempt stopped in its third pass on a fourth untouched pin, the
+scan enable of an address stage flop, and the stage failed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_address.bank_select\[64\]$_SDFF_PP0_/SE does not have access point
+   Error: route_eco.tcl, 129 DRT-1231
+
+Each attempt routed the whole die again and took about 60 minutes on this
+machine, and each stopped on a pin that no earlier attempt had named, so
+retrying pin by pin does not converge. The repair step is off by default again
+(``BACKEND_ROUTE_ECO=0``), so that ``make final`` finishes.
+
+6  R04 finished without the repair
+==================================
+
+While the third attempt ran, a copy of R04's routed database was finished
+without the repair step (`BACKEND_ROUTE_ECO=0`, trim and final report with 4
+threads), which is R03's path, and the project's own checks were run on it.
+Every one passed:
+
+.. code-block:: text
+
+   scan_shift_check: PASS (9 chains)
+   x_after_reset_check: PASS
+   corner      sinks  earliest_ps    latest_ps    skew_ps    mean_ps
+   slow         4514        240.2        306.0       65.8      268.5
+   fast         4514        166.0        212.4       46.4      187.5
+   corner      ports   below_mean   above_mean   limit_ps
+   slow         1232         28.3         36.9       47.0
+   fast         1232         21.5         24.3       47.0
+   clock_tree_check: PASS
+   vt_share_check: PASS SLVT 2.1% of cells, limit 25%
+   shift_clock_check: PASS all 4728 scan flops are clocked under constraints/shift.sdc
+
+The chains hold 562 or 563 flops each on ``clk`` and 230 on ``ring_clk``.
+Insertion and skew are those of R03, since the two databases are the same.
+
+7  Result and next step
+=======================
+
+.. table:: Table 2  Sign-off misses before and after the fixes of commit 3f389c5
+
+   ============================  ================  ================
+   Check                         S03 on R02        S04 on R03
+   ============================  ================  ================
+   Clock pin slew, TT            65.8 ps, 11 pins  51.6 ps, passes
+   Data slew, SS                 349.7 ps, 40 pins 335.7 ps, 40 pins
+   Hold, FF                      +1.5 ps           -4.6 ps, 8 pins
+   Setup, SS                     +3.6 ps           +16.5 ps
+   ============================  ================  ================
+
+The clock fixes closed the clock check. Hold and data slew remain open, and
+the routed repair cannot mend them while the router stops on pins without an
+access point. Both faults are known at global route, so the next step moves
+their repair ahead of detailed routing: the return crossbar select is to be
+split by a fanout bound in the flow's own constraints, and the SRAM address
+and write data pins are to get a larger hold margin at global route, where
+they read 10 ps better than once extracted. Neither was tried in this record.

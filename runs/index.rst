@@ -36,6 +36,7 @@ the file named in the first column.
    R03 trimmed, extracted     final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
    R04 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
    R04 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
+   R04 finished, no repair    final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the

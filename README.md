@@ -13,8 +13,8 @@ on the routed base database.
 
 <img src="doc/layout.png" width="300" alt="Routed tex_sampler: SRAM rows on the north and south edges, logic band between">
 
-The picture is the routed design of run R02 (runs/index.rst), with the
-M8 and M9 supply mesh left out: two rows of eight SRAMs against the north
+The picture is the routed design of run R04, finished without the routed
+repair (runs/index.rst), with the M8 and M9 supply mesh left out: two rows of eight SRAMs against the north
 and south edges in facing pairs, the logic band between them, quad
 requests entering on the west and returns leaving on the east.
 
@@ -23,21 +23,25 @@ requests entering on the west and returns leaving on the east.
 The design is **not signed off**. The RTL is frozen at commit e0328d6.
 The latest whole sign-off run, S04, was made on run R03: the block rebuilt
 from synthesis through placement, clock tree, routing, skew trim and GDS with
-the flow of commit 3f389c5. It ended `SIGNOFF FAIL` on two checks, which are
-now listed in `signoff/pending` with their figures. Hold at FF misses by
+the flow of commit 3f389c5. It ended `SIGNOFF FAIL`. Hold at FF missed by
 4.6 ps on 8 SRAM address and write data pins, and 40 data pins of one
-113-load return crossbar select exceed the library's 320 ps slew at SS.
-Every other check passed, among them equivalence, crossings, gate
-simulation of both netlists, setup in both modes at every corner, clock
-pin slew, routing, DRC, LVS, IR drop and the goals.
+113-load return crossbar select exceeded the library's 320 ps slew at SS,
+which was listed as open. The clock check counted as failed only because
+its pending row had gone stale: the worst register clock pin read 51.6 ps
+at TT against 60 ps, and the row is gone. Both misses now stand in
+`signoff/pending` with their figures. Equivalence, crossings, gate
+simulation of both netlists, coverage, mutants, setup in both modes at
+every corner, DRC, LVS and IR drop passed.
 
-The routed repair that mends both misses (flow of commit 43a9467, on by
-default) was run as R04 from an empty build folder. Up to the routed
-database R04 repeated R03 exactly. Its repair inserted 4 slew buffers and
-102 hold buffers, but the detailed router then stopped twice on pins
-without an access point (DRT-1231) that the repair had not touched, and
-its third and last attempt had not finished when these figures were
-written. runs/b06_third_signoff.rst gives the tool's lines.
+The routed repair that mends both misses was run as R04 from an empty
+build folder with the flow of commit 43a9467. Up to the routed database R04
+repeated R03 exactly. Its repair inserted 4 slew buffers and 102 hold
+buffers, but the detailed router stopped in each of its three whole-die
+attempts on a new pin without an access point (DRT-1231), each time on a
+net that the repair had not touched, so the stage failed. The repair is
+therefore off by default again (`BACKEND_ROUTE_ECO=0`), and `make final`
+finishes the routed design unchanged, as R04 was finished in a copy.
+runs/b06_third_signoff.rst gives the tool's lines.
 
 The following table compares the specification's targets with the measured
 figures of the base revision. Slack, slew, power and IR figures are
@@ -73,14 +77,15 @@ coverage reaches the 90% bar and runs in CI, and the bench catches 27 of
 hold a clock-gate enable or an SRAM read enable open, which no port can
 show. The protocol models pass (`make model`). Routing, DRC, LVS, setup,
 clock slew and IR drop pass at sign-off. The project's own checks passed
-on R02's finished database: the scan shift simulation through all nine
-chains (562 or 563 flops in each core chain, 230 in the ring chain), the
-four-state reset simulation, the clock tree check, the SLVT share and the
-shift clock check. They were not run on R03. CI (`.ci/run`) passed from a
+on R04's routed database finished without the repair, which equals R03's:
+the scan shift simulation through all nine chains (562 or 563 flops in each
+core chain, 230 in the ring chain), the four-state reset simulation, the
+clock tree check, the SLVT share and the shift clock check. CI (`.ci/run`) passed from a
 clean clone of commit 43a9467 in 24 minutes.
 
-Open on the base: hold at FF and data slew, as above, with the routed
-repair that mends them still to finish in a router run. The IR drop of
+Open on the base: hold at FF and data slew, as above. The repair that
+mends them is to move ahead of detailed routing, so that no routed change
+is needed. The IR drop of
 2.77% leaves 0.23% of the 3% for the chip grid above the block.
 
 The border-tap ECO is written (`eco/`): the RTL and bench patches, the
@@ -113,7 +118,7 @@ Debian package `rumur`. Nothing else is downloaded.
 | `make bench`, `make bench-eco` | `signoff run --only lock,design,bench` on the base and on the patched RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth floorplan place` | the flow stages; databases under `build/flow/` |
-| `make final` | clock tree, routing with its repair, and GDS; databases under `build/backend/` |
+| `make final` | clock tree, routing, skew trim and GDS; databases under `build/backend/` (`BACKEND_ROUTE_ECO=1` adds the routed repair) |
 | `make eco-final` | the border-tap ECO on the routed base; databases under `build/eco/` |
 | `make views eco-views` | hand-off views of each revision under `build/views/` |
 | `make signoff` | both revisions from a clean checkout, both sign-off runs and the project's own checks |
