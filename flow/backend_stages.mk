@@ -44,7 +44,7 @@ $(BACKEND_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.odb flow-force
 	$(call flow_stamp,$(BACKEND_CTS_INPUTS),$(BACKEND_DONT_USE))
 
 $(BACKEND_STAMPS)/route.sum: $(BACKEND_RESULTS)/4_cts.odb flow-force
-	$(call flow_stamp,$(BACKEND_ROUTE_INPUTS),$(BACKEND_DONT_USE))
+	$(call flow_stamp,$(BACKEND_ROUTE_INPUTS),$(BACKEND_DONT_USE) BACKEND_ROUTE_ECO=$(BACKEND_ROUTE_ECO))
 
 $(BACKEND_STAMPS)/final.sum: $(BACKEND_RESULTS)/5_route.odb flow-force
 	$(call flow_stamp,$(BACKEND_FINAL_INPUTS),$(BACKEND_DONT_USE))
