@@ -47,20 +47,21 @@ The following table compares the specification's targets with the measured
 figures of the base revision. Slack, slew, power and IR figures are
 sign-off's from S04 on R03 (RTL of commit e0328d6, flow of commit 3f389c5),
 and runs/signoff.csv holds the figures recorded from S03 on R02. Clock
-insertion and skew are the flow's extracted figures of R03.
+insertion and skew are the flow's extracted figures of R03. Bench and
+floorplan figures come from the clean-clone CI run of commit 43a9467.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +16.5 ps | S04 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | -4.6 ps on 8 SRAM input pins, open | S04 |
-| Throughput without conflicts | 100% | 100% | `make bench` |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | `make bench` |
+| Throughput without conflicts | 100% | 100% | bench in CI, 43a9467 |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | bench in CI, 43a9467 |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | S04 |
 | Core insertion delay | at most 350 ps | 306.0 ps at SS | R03 |
 | Core skew, SRAM clock pins included | at most 80 ps | 65.8 ps at SS, 46.4 ps at FF | R03 |
 | Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met | S04 |
 | SLVT share | at most 25% of cells | 2.1% | R03 |
-| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI |
+| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI, 43a9467 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8/M9 mesh | R03 |
 | Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.45% VSS | S04 |
 | Power, workload activity at TT | none given | 117 mW | S04 |
