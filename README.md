@@ -48,20 +48,20 @@ figures of the base revision. Slack, slew, power and IR figures are
 sign-off's from S04 on R03 (RTL of commit e0328d6, flow of commit 3f389c5),
 and runs/signoff.csv holds the figures recorded from S03 on R02. Clock
 insertion and skew are the flow's extracted figures of R03. Bench and
-floorplan figures come from the clean-clone CI run of commit 43a9467.
+floorplan figures come from the clean-clone CI run of commit 7c6a751.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +16.5 ps | S04 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | -4.6 ps on 8 SRAM input pins, open | S04 |
-| Throughput without conflicts | 100% | 100% | bench in CI, 43a9467 |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | bench in CI, 43a9467 |
+| Throughput without conflicts | 100% | 100% | bench in CI, 7c6a751 |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | bench in CI, 7c6a751 |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | S04 |
 | Core insertion delay | at most 350 ps | 306.0 ps at SS | R03 |
 | Core skew, SRAM clock pins included | at most 80 ps | 65.8 ps at SS, 46.4 ps at FF | R03 |
 | Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met | S04 |
 | SLVT share | at most 25% of cells | 2.1% | R03 |
-| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI, 43a9467 |
+| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI, 7c6a751 |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8/M9 mesh | R03 |
 | Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.45% VSS | S04 |
 | Power, workload activity at TT | none given | 117 mW | S04 |
@@ -81,19 +81,20 @@ clock slew and IR drop pass at sign-off. The project's own checks passed
 on R04's routed database finished without the repair, which equals R03's:
 the scan shift simulation through all nine chains (562 or 563 flops in each
 core chain, 230 in the ring chain), the four-state reset simulation, the
-clock tree check, the SLVT share and the shift clock check. CI (`.ci/run`) passed from a
-clean clone of commit 43a9467 in 24 minutes.
+clock tree check, the SLVT share and the shift clock check. CI (`.ci/run`)
+passed with an empty HOME from a clean clone of commit 7c6a751 in 14
+minutes.
 
 Open on the base: hold at FF and data slew, as above. The repair that
 mends them is to move ahead of detailed routing, so that no routed change
-is needed. The IR drop of
-2.77% leaves 0.23% of the 3% for the chip grid above the block.
+is needed. The IR drop of 2.77% leaves 0.23% of the 3% for the chip grid
+above the block.
 
 The border-tap ECO is written (`eco/`): the RTL and bench patches, the
-layout script that adds 18 cells on the routed base, and its sign-off
+layout script, which added 18 cells on a placed trial of R02's database, and its sign-off
 configuration `tex_sampler_eco`. The patched RTL passes its bench, coverage
-and mutants in CI. On a placed trial of R02's database, sign-off's
-equivalence, RTL and frozen-design checks passed. The ECO has not yet been
+and mutants in CI. On that trial, sign-off's equivalence, RTL and
+frozen-design checks passed. The ECO has not yet been
 routed on a finished base or signed off, and its hand-off views have not
 been built. `make views` was tried on R02 only, and its Liberty models
 carry no derate (doc/integration.rst, section 4).
