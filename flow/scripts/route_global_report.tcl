@@ -4,6 +4,10 @@
 
 source flow/scripts/cts_figures.tcl
 
+# Repair guard off, so that the figures and the SDC hold the sign-off
+# uncertainty
+unset_clock_uncertainty -hold $::sram_clock_pins
+
 # Overflow markers in the congestion report, one per violation
 set overflow 0
 if { [file exists $::global_route_congestion_report] } {
