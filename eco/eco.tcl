@@ -233,33 +233,22 @@ foreach net $changed_nets {
 utl::report "[llength [lsort -unique $changed_nets]] nets rerouted"
 global_route -end_incremental
 
-# A router stop on a pin without an access point (DRT-1231) is answered
-# by taking the wires off that pin's net as well and routing again. The
-# pins are read back from this stage's own log.
-proc eco_route { } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-}
-set log_file $::env(LOG_DIR)/6_0_eco.log
-for {set attempt 0} {[catch eco_route message]} {incr attempt} {
-  if { $attempt >= 2 || ![string match *DRT-1231* $message] || ![file readable $log_file] } {
-    error $message
-  }
-  set stream [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  foreach {line pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if { $inst == "NULL" } {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      utl::report "Wires of [$net getName] taken off for $pin_name"
-    }
+# The router works out pin access afresh, and on a routed database its
+# access points need not be those that the existing wires end on. Among
+# such wires the routed repair of run R04 stopped on pins that it had not
+# touched (DRT-1231), a new one in each of three attempts. Every net
+# therefore loses its wires and is routed again along its global route.
+# Cells, placement and the clock tree's cells stay as they are.
+set rewired 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
 }
+utl::report "Wires of $rewired nets taken off"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
