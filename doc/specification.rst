@@ -1085,7 +1085,12 @@ the clock tree and the scan chains are untouched.
 The new cells are placed beside the gates they drive. Every other cell is
 locked during legalisation, so that only the new cells move, and the script
 fails if a base cell moves. The nets whose pins changed are routed again
-incrementally, and fill is placed again around the new cells.
+globally. The detailed router works out pin access afresh, and on a routed
+database it stopped on pins that no change had touched, finding none of their
+access points inside the region it was repairing (DRT-1231). Every net
+therefore loses its wires and is routed again along its global route, the
+clock nets included, while the cells, their placement and the clock tree's
+cells stay as they are. Fill is then placed again around the new cells.
 
 The border flags come from the S1 address logic and the load term from the
 intake and the ring's CONTROL register, so the added gates are timed against
