@@ -69,11 +69,9 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts.sum
 # drops the router's patches from the database it is run on.
 BACKEND_RUN = $(BACKEND_ORFS) RUN_SCRIPT=flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3) run
 
-# The repair step is off by default and sends the routed design to the
-# trim unchanged. With BACKEND_ROUTE_ECO=1 it runs, but its router stopped
-# on a new pin without an access point (DRT-1231) in each of three whole-die
-# attempts in run R04.
-BACKEND_ROUTE_ECO ?= 0
+# The repair step runs by default. With BACKEND_ROUTE_ECO=0 it sends the
+# routed design to the trim unchanged.
+BACKEND_ROUTE_ECO ?= 1
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_STAMPS)/route.sum
 	$(BACKEND_ORFS) do-route

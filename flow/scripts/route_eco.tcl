@@ -43,7 +43,49 @@ remove_fillers
 source flow/scripts/route_prepare.tcl
 global_route -start_incremental
 
+# Fanout buffers sized for 64 loads at global route read up to 383 ps of
+# slew once extracted in run R05. repair_design judges the nets it
+# changes on its own estimate, which had missed them, so first each
+# buffer whose loads read over the bound on the extracted wires takes
+# the next larger size of its flavour, until none does. A resized driver
+# leaves its net's extracted wires valid.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size flavour] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { [$output getNet] == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [get_pins [string map {\\ {}} [$iterm getName]]]
+    }
+  }
+  set step [lsearch -exact $buffer_sizes $size]
+  while { $step >= 0 && $step < [llength $buffer_sizes] - 1 } {
+    set worst 0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if { $worst <= $::env(BACKEND_ECO_MAX_SLEW_PS) } {
+      break
+    }
+    incr step
+    set size [lindex $buffer_sizes $step]
+    replace_cell [string map {\\ {}} [$inst getName]] ${size}_ASAP7_75t_$flavour
+    incr resized
+  }
+}
+utl::report "Buffer size steps for slew: $resized"
+utl::report "Slew violations after resizing: [sta::max_slew_violation_count]"
+
 repair_design -verbose
+
 
 # SRAM inputs need 50 ps of hold, and the SRAM clock pins landed up to
 # 20 ps later than their target, so a few address and write data pins
@@ -100,33 +142,21 @@ utl::report "[dict size $changed] nets rerouted"
 
 global_route -end_incremental
 
-# A router stop on a pin without an access point (DRT-1231) is answered
-# by taking the wires off that pin's net as well and routing again. The
-# pins are read back from this stage's own log.
-proc eco_route { } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
-set log_file $::env(LOG_DIR)/5_5_route_eco.log
-for {set attempt 0} {[catch eco_route message]} {incr attempt} {
-  if { $attempt >= 2 || ![string match *DRT-1231* $message] || ![file readable $log_file] } {
-    error $message
-  }
-  set stream [open $log_file]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  foreach {line pin_name} $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if { $inst == "NULL" } {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      utl::report "Wires of [$net getName] taken off for $pin_name"
-    }
+# The router works out pin access afresh, and on a routed database it
+# stopped on pins that no change had touched (DRT-1231), a new one in
+# each of three attempts of run R04. Every net therefore loses its wires
+# and is routed again along its global route. Cells other than the new
+# and resized ones, and the clock tree, stay where they are.
+set rewired 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
 }
+utl::report "Wires of $rewired nets taken off"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
