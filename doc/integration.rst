@@ -76,19 +76,19 @@ with.
 5  Measured figures
 ===================
 
-The figures below are those of the base revision in run R03 and its sign-off
-run S04, which is not yet the database handed off (README, Status).
+The figures below are those of the base revision in run R05 and its sign-off
+run S05, which is not yet the database handed off (README, Status).
 
 .. table:: Table 2  Figures for integration, base revision
 
    ====================================  ===========================  ========
    Figure                                Value                        Run
    ====================================  ===========================  ========
-   ``clk`` insertion delay, SS           306.0 ps                     R03
-   ``clk`` skew, SS / FF                 65.8 ps / 46.4 ps            R03
-   Static drop, VDD / VSS                2.77% / 2.45% of 0.7 V       S04
-   Power, workload activity, TT          117 mW                       S04
-   Cells                                 48,804                       R03
+   ``clk`` insertion delay, SS           307.8 ps                     R05
+   ``clk`` skew, SS / FF                 66.5 ps / 45.9 ps            R05
+   Static drop, VDD / VSS                2.77% / 2.45% of 0.7 V       S05
+   Power, workload activity, TT          117.2 mW                     S05
+   Cells                                 49,580                       R05
    ====================================  ===========================  ========
 
 The block's own drop of 2.77% leaves 0.23% of the specification's 3% for the

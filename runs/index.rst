@@ -37,6 +37,9 @@ the file named in the first column.
    R04 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
    R04 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
    R04 finished, no repair    final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
+   R05 global route           grt         +4.2      0.0         +13.7     0         n/a    49,580  n/a
+   R05 detailed route         drt         n/a       n/a         n/a       n/a       0      49,580  n/a
+   R05 trimmed, extracted     final       +13.7     0.0         +2.7      n/a       0      49,580  6,120.2
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -48,5 +51,6 @@ them. R01's DRC count is the router's own; the
 whole sign-off run S01 on that database is described in
 b04_first_signoff.rst, and R02 with its runs S02 and S03 in
 b05_second_signoff.rst. R03 with its run S04, and R04, whose routed
-repair stopped in the router, are described in b06_third_signoff.rst.
+repair stopped in the router, are described in b06_third_signoff.rst, and
+R05 with its run S05, and the routed repair R06, in b07_fourth_signoff.rst.
 Area after routing is sign-off's cell area.

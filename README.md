@@ -13,62 +13,59 @@ on the routed base database.
 
 <img src="doc/layout.png" width="300" alt="Routed tex_sampler: SRAM rows on the north and south edges, logic band between">
 
-The picture is the routed design of run R04, finished without the routed
-repair (runs/index.rst), with the M8 and M9 supply mesh left out: two rows of eight SRAMs against the north
-and south edges in facing pairs, the logic band between them, quad
-requests entering on the west and returns leaving on the east.
+The picture is the routed design of run R05 (runs/index.rst), with the M8
+and M9 supply mesh left out: two rows of eight SRAMs against the north and
+south edges in facing pairs, the logic band between them, quad requests
+entering on the west and returns leaving on the east.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit e0328d6.
-The latest whole sign-off run, S04, was made on run R03: the block rebuilt
-from synthesis through placement, clock tree, routing, skew trim and GDS with
-the flow of commit 3f389c5. It ended `SIGNOFF FAIL`. Hold at FF missed by
-4.6 ps on 8 SRAM address and write data pins, and 40 data pins of one
-113-load return crossbar select exceeded the library's 320 ps slew at SS,
-which was listed as open. The clock check counted as failed only because
-its pending row had gone stale: the worst register clock pin read 51.6 ps
-at TT against 60 ps, and the row is gone. Both misses now stand in
-`signoff/pending` with their figures. Equivalence, crossings, gate
-simulation of both netlists, coverage, mutants, setup in both modes at
-every corner, DRC, LVS and IR drop passed.
+The latest whole sign-off run, S05, was made on run R05: routing rebuilt
+from the clock tree database with the flow of commit df847f1, which splits
+nets over 64 loads and guards the SRAM inputs' hold during the repair at
+global route. It ended `SIGNOFF FAIL`. Setup and hold now pass in both
+modes at every corner, and the failure of the slack check only asked for
+the stale hold row to be removed, which was done. Data slew at SS is open:
+1931 pins of 39 nets of 64 loads read up to 383 ps against the library's
+320 ps, because the global-route repair drove each of those nets with a
+BUFx2 that its estimate had judged strong enough. Equivalence, crossings,
+gate simulation of both netlists, coverage, mutants, clocks, DRC, LVS and
+IR drop passed.
 
-The routed repair that mends both misses was run as R04 from an empty
-build folder with the flow of commit 43a9467. Up to the routed database R04
-repeated R03 exactly. Its repair inserted 4 slew buffers and 102 hold
-buffers, but the detailed router stopped in each of its three whole-die
-attempts on a new pin without an access point (DRT-1231), each time on a
-net that the repair had not touched, so the stage failed. The repair is
-therefore off by default again (`BACKEND_ROUTE_ECO=0`), and `make final`
-finishes the routed design unchanged, as R04 was finished in a copy.
-runs/b06_third_signoff.rst gives the tool's lines.
+Run R06 repairs the slew on the extracted wires of R05: it steps those
+buffers up in size, repairs hold to a 10 ps margin at FF, takes the wires
+off every net and routes the block again, because routing around existing
+wires stopped on untouched pins (DRT-1231) in each attempt of R04. R06 had
+not finished when these figures were written. runs/b07_fourth_signoff.rst
+gives the tool's lines.
 
 The following table compares the specification's targets with the measured
-figures of the base revision. Slack, slew, power and IR figures are
-sign-off's from S04 on R03 (RTL of commit e0328d6, flow of commit 3f389c5),
-and runs/signoff.csv holds the figures recorded from S03 on R02. Clock
-insertion and skew are the flow's extracted figures of R03. Bench and
-floorplan figures come from the clean-clone CI run of commit 7c6a751.
+figures of the base revision. Slack, slew, power, IR and clock figures are
+sign-off's from S05 on R05 (RTL of commit e0328d6, flow of commit df847f1),
+which runs/signoff.csv records. Clock insertion and skew are the flow's
+extracted figures of R05. Bench and floorplan figures come from the
+clean-clone CI run of commit 02c5ef0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +16.5 ps | S04 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | -4.6 ps on 8 SRAM input pins, open | S04 |
-| Throughput without conflicts | 100% | 100% | bench in CI, 7c6a751 |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | bench in CI, 7c6a751 |
-| Ring clock | 200 MHz | met, 5.0 ns in `func` | S04 |
-| Core insertion delay | at most 350 ps | 306.0 ps at SS | R03 |
-| Core skew, SRAM clock pins included | at most 80 ps | 65.8 ps at SS, 46.4 ps at FF | R03 |
-| Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met | S04 |
-| SLVT share | at most 25% of cells | 2.1% | R03 |
-| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI, 7c6a751 |
-| Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8/M9 mesh | R03 |
-| Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.45% VSS | S04 |
-| Power, workload activity at TT | none given | 117 mW | S04 |
-| Cells as placed | about 48,000 | 48,804 after routing, 5,278 of them hold buffers | R03 |
-| DRC, LVS | clean | pass | S04 |
-| Clock pin slew (sign-off) | 60 ps | 51.6 ps at TT | S04 |
-| Data slew (library) | 320 ps | 335.7 ps at SS on 40 pins, open | S04 |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +13.7 ps | S05 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +2.7 ps | S05 |
+| Throughput without conflicts | 100% | 100% | bench in CI, 02c5ef0 |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream | bench in CI, 02c5ef0 |
+| Ring clock | 200 MHz | met, 5.0 ns in `func` | S05 |
+| Core insertion delay | at most 350 ps | 307.8 ps at SS | R05 |
+| Core skew, SRAM clock pins included | at most 80 ps | 66.5 ps at SS, 45.9 ps at FF | R05 |
+| Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met, port registers within 37.2 ps of the mean (limit 47.05) | S05 |
+| SLVT share | at most 25% of cells | 2.2% | R05 |
+| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan | CI, 02c5ef0 |
+| Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8/M9 mesh | R05 |
+| Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.45% VSS | S05 |
+| Power, workload activity at TT | none given | 117.2 mW | S05 |
+| Cells as placed | about 48,000 | 49,580 after routing, 5,918 of them hold buffers | R05 |
+| DRC, LVS | clean | pass | S05 |
+| Clock pin slew (sign-off) | 60 ps | 49.6 ps at TT | S05 |
+| Data slew (library) | 320 ps | 383.3 ps at SS on 1931 pins, open; TT and FF pass | S05 |
 
 ## What is closed and what is open
 
@@ -77,27 +74,28 @@ coverage reaches the 90% bar and runs in CI, and the bench catches 27 of
 30 drawn mutants and 20 of 20 in control logic; the three survivors only
 hold a clock-gate enable or an SRAM read enable open, which no port can
 show. The protocol models pass (`make model`). Routing, DRC, LVS, setup,
-clock slew and IR drop pass at sign-off. The project's own checks passed
-on R04's routed database finished without the repair, which equals R03's:
-the scan shift simulation through all nine chains (562 or 563 flops in each
-core chain, 230 in the ring chain), the four-state reset simulation, the
-clock tree check, the SLVT share and the shift clock check. CI (`.ci/run`)
-passed with an empty HOME from a clean clone of commit 7c6a751 in 14
-minutes.
+hold, clocks and IR drop pass at sign-off on R05. The project's own checks
+passed on R05: the scan shift simulation through all nine chains (562 or
+563 flops in each core chain, 230 in the ring chain), the four-state reset
+simulation, the clock tree check, the SLVT share and the shift clock check.
+CI (`.ci/run`) passed with an empty HOME from a clean clone of commit
+02c5ef0 in 14 minutes.
 
-Open on the base: hold at FF and data slew, as above. The repair that
-mends them is to move ahead of detailed routing, so that no routed change
-is needed. The IR drop of 2.77% leaves 0.23% of the 3% for the chip grid
-above the block.
+Open on the base: data slew at SS, as above, which R06 is to mend. The IR
+drop of 2.77% leaves 0.23% of the 3% for the chip grid above the block.
 
 The border-tap ECO is written (`eco/`): the RTL and bench patches, the
-layout script, which added 18 cells on a placed trial of R02's database, and its sign-off
-configuration `tex_sampler_eco`. The patched RTL passes its bench, coverage
-and mutants in CI. On that trial, sign-off's equivalence, RTL and
-frozen-design checks passed. The ECO has not yet been
-routed on a finished base or signed off, and its hand-off views have not
-been built. `make views` was tried on R02 only, and its Liberty models
-carry no derate (doc/integration.rst, section 4).
+layout script, which added 18 cells on the finished databases of R04 and
+R05, and its sign-off configuration `tex_sampler_eco`. The patched RTL
+passes its bench, coverage and mutants in CI. On a placed trial of R02,
+sign-off's equivalence, RTL and frozen-design checks passed. Its route on
+R05 was stopped in the first routing pass to free the machine for R06, so
+the ECO has not been routed on a finished base or signed off. `make views`
+built all twelve hand-off files from R04's finished database in 5 minutes,
+with each timing model in a session of its own (its FF model gives
+ret_valid a clock-to-output of 259 ps against 399 ps at SS), but no views of
+a signed-off base or of the ECO exist. The Liberty models carry no derate
+(doc/integration.rst, section 4).
 
 The block is one hardened level, so flat timing across a hierarchy does
 not apply.
@@ -120,7 +118,7 @@ Debian package `rumur`. Nothing else is downloaded.
 | `make bench`, `make bench-eco` | `signoff run --only lock,design,bench` on the base and on the patched RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth floorplan place` | the flow stages; databases under `build/flow/` |
-| `make final` | clock tree, routing, skew trim and GDS; databases under `build/backend/` (`BACKEND_ROUTE_ECO=1` adds the routed repair) |
+| `make final` | clock tree, routing, routed repair, skew trim and GDS; databases under `build/backend/` (`BACKEND_ROUTE_ECO=0` leaves the repair out) |
 | `make eco-final` | the border-tap ECO on the routed base; databases under `build/eco/` |
 | `make views eco-views` | hand-off views of each revision under `build/views/` |
 | `make signoff` | both revisions from a clean checkout, both sign-off runs and the project's own checks |
