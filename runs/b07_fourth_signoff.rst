@@ -97,11 +97,44 @@ finished.
 5  R06, the routed repair
 =========================
 
-R06 runs the routed repair on R05's routed database, followed by the
-extraction, the skew trim, the final report and GDS, in a folder of its own.
-Before `repair_design`, each buffer whose loads read over 280 ps on the
-extracted wires is stepped to the next size of its flavour. On R05 this made
-96 size steps, and 8 pins stayed over 280 ps for `repair_design`. The hold repair
-then brought every endpoint to at least 10 ps at FF on the extracted wires,
-209 cells were legalised with at most 2.4 um of displacement, and the wires
-of 50,641 nets were taken off for detailed routing.
+R06 ran the routed repair of commit 81ab6ec on R05's routed database,
+followed by the extraction, the skew trim, the final report and GDS, in a
+folder of its own, with 8 threads. Before `repair_design`, each buffer whose
+loads read over 280 ps on the extracted wires was stepped to the next size of
+its flavour. This made 96 size steps, and 8 pins stayed over 280 ps for
+`repair_design`. The hold repair then brought every endpoint to at least
+10 ps at FF on the extracted wires with 137 more hold buffers, 209 cells were
+legalised with at most 2.4 um of displacement, and the wires of 50,641 nets
+were taken off.
+
+The router started as after global routing and did not stop on any pin:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16027.
+   [INFO DRT-0199]   Number of violations = 2279.
+   [INFO DRT-0199]   Number of violations = 1806.
+   [INFO DRT-0199]   Number of violations = 40.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 13:11:52, elapsed time = 01:46:48, memory = 19328.57 (MB), peak = 21990.85 (MB)
+
+Table 2 gives the flow's figures of the finished R06 beside R05.
+
+.. table:: Table 2  R06 against R05, the flow's own figures
+
+   ================================  ===========  ===========
+   Figure                            R05          R06
+   ================================  ===========  ===========
+   Setup, extracted, SS (ps)         +13.7        +14.0
+   Hold, extracted, FF (ps)          +2.7         +6.9
+   Skew, extracted, SS / FF (ps)     66.5 / 45.9  66.7 / 47.3
+   Insertion, extracted, SS (ps)     307.8        308.8
+   Cells                             49,580       49,717
+   Hold buffers                      5,918        6,055
+   SLVT share                        2.2%         2.1%
+   ================================  ===========  ===========
+
+Rerouting every net moved setup by +0.3 ps and left the clock figures within
+1.4 ps. The database was copied into ``build/backend`` and the stage stamps
+were written for it, so that ``make`` takes it as built.

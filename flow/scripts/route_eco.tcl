@@ -92,9 +92,8 @@ repair_design -verbose
 # read a few ps short once extracted at FF
 repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN_PS) -verbose
 
-# Only new and resized cells may move. A neighbor pushed aside by the
-# legaliser loses its routed pin access, and the router then stopped on
-# a pin without an access point (DRT-1231).
+# Only new and resized cells may move, so that the rest of the placement
+# and the clock tree stay as they were timed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,8 +114,7 @@ check_placement -verbose
 # Wires of the changed cells
 # ==================================================================
 
-# Nets on a new, resized or moved cell lose their wires, so that the
-# router takes them again
+# Nets on a new, resized or moved cell are routed again globally
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -13,7 +13,7 @@ on the routed base database.
 
 <img src="doc/layout.png" width="300" alt="Routed tex_sampler: SRAM rows on the north and south edges, logic band between">
 
-The picture is the routed design of run R05 (runs/index.rst), with the M8
+The picture is the routed design of run R06 (runs/index.rst), with the M8
 and M9 supply mesh left out: two rows of eight SRAMs against the north and
 south edges in facing pairs, the logic band between them, quad requests
 entering on the west and returns leaving on the east.
@@ -33,12 +33,14 @@ BUFx2 that its estimate had judged strong enough. Equivalence, crossings,
 gate simulation of both netlists, coverage, mutants, clocks, DRC, LVS and
 IR drop passed.
 
-Run R06 repairs the slew on the extracted wires of R05: it steps those
-buffers up in size, repairs hold to a 10 ps margin at FF, takes the wires
-off every net and routes the block again, because routing around existing
-wires stopped on untouched pins (DRT-1231) in each attempt of R04. R06 had
-not finished when these figures were written. runs/b07_fourth_signoff.rst
-gives the tool's lines.
+Run R06 repaired the slew on the extracted wires of R05 with the flow of
+commit 81ab6ec: it stepped those buffers up in size, repaired hold to a
+10 ps margin at FF, took the wires off every net and routed the block again,
+because routing around existing wires stopped on untouched pins (DRT-1231)
+in each attempt of R04. The router reached 0 violations, and the flow reads
++14.0 ps of setup at SS and +6.9 ps of hold at FF with 49,717 cells. Its
+sign-off run S06 had not finished when these figures were written.
+runs/b07_fourth_signoff.rst gives the tool's lines.
 
 The following table compares the specification's targets with the measured
 figures of the base revision. Slack, slew, power, IR and clock figures are
