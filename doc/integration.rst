@@ -76,19 +76,19 @@ with.
 5  Measured figures
 ===================
 
-The figures below are those of the base revision in run R05 and its sign-off
-run S05, which is not yet the database handed off (README, Status).
+The figures below are those of the base revision as handed off, run R06 and
+its sign-off run S07, which gave SIGNOFF PASS.
 
 .. table:: Table 2  Figures for integration, base revision
 
    ====================================  ===========================  ========
    Figure                                Value                        Run
    ====================================  ===========================  ========
-   ``clk`` insertion delay, SS           307.8 ps                     R05
-   ``clk`` skew, SS / FF                 66.5 ps / 45.9 ps            R05
-   Static drop, VDD / VSS                2.77% / 2.45% of 0.7 V       S05
-   Power, workload activity, TT          117.2 mW                     S05
-   Cells                                 49,580                       R05
+   ``clk`` insertion delay, SS           308.8 ps                     R06
+   ``clk`` skew, SS / FF                 66.7 ps / 47.3 ps            R06
+   Static drop, VDD / VSS                2.77% / 2.45% of 0.7 V       S07
+   Power, workload activity, TT          117.2 mW                     S07
+   Cells                                 49,717                       R06
    ====================================  ===========================  ========
 
 The block's own drop of 2.77% leaves 0.23% of the specification's 3% for the

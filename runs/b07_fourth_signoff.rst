@@ -138,3 +138,60 @@ Table 2 gives the flow's figures of the finished R06 beside R05.
 Rerouting every net moved setup by +0.3 ps and left the clock figures within
 1.4 ps. The database was copied into ``build/backend`` and the stage stamps
 were written for it, so that ``make`` takes it as built.
+
+6  Sign-off runs S06 and S07 on R06
+===================================
+
+S06 (`signoff run --record`, 7 jobs) passed electrical and every slack item
+on R06. Its only failure was the pending row for slew, which no longer had a
+miss under it:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1039 s
+           fail pending/*: nothing fails under the pending row tex_sampler:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 1045 s
+
+The run was stopped after its timing groups, the row was removed (commit
+add6130), and S07 ran the whole sign-off again on the same database, with 7
+jobs in 38 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 869 s
+   PASS  slack        36 of 36 items passed, 874 s
+   PASS  drc          3 of 3 items passed, 1952 s
+   SIGNOFF PASS tex_sampler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Table 3 gives the main figures of S07 beside S05.
+
+.. table:: Table 3  Sign-off figures before and after the routed repair
+
+   ===============================  ====================  ====================
+   Figure                           S05 on R05            S07 on R06
+   ===============================  ====================  ====================
+   Setup, SS                        +13.7 ps              +14.0 ps
+   Hold, FF, func and shift         +2.7 ps               +6.9 ps
+   Data slew, SS (limit 320 ps)     383.3 ps, 1931 pins   279.8 ps, none over
+   Clock pin slew, TT (limit 60)    49.6 ps               53.4 ps
+   Port register spread, SS         37.2 ps               37.6 ps
+   IR drop, VDD / VSS               2.77% / 2.45%         2.77% / 2.45%
+   Power, workload, TT              117.2 mW              117.2 mW
+   Cell area                        6,120.2 um2           6,135.6 um2
+   Verdict                          FAIL                  PASS
+   ===============================  ====================  ====================
+
+The project's own checks passed on R06 (`make own-checks`): floorplan and
+chains, the scan shift simulation through all nine chains, the four-state
+reset simulation, the clock tree check (66.7 ps of skew at SS, port registers
+within 37.6 ps of the mean), SLVT at 2.1% of cells and all 4,728 scan flops
+clocked under the shift constraints. `make views` built the twelve base
+views from R06.
+
+7  Not done
+===========
+
+The border-tap ECO was started on R06 (`make eco-final`) right after the
+base was finished. It added the same 18 cells, rerouted 36 nets globally and
+took the wires off 51,041 nets, and its detailed routing was still running
+when this record was written, so the ECO has no sign-off run and no views.

@@ -41,7 +41,7 @@ the file named in the first column.
    R05 detailed route         drt         n/a       n/a         n/a       n/a       0      49,580  n/a
    R05 trimmed, extracted     final       +13.7     0.0         +2.7      n/a       0      49,580  6,120.2
    R06 routed repair          drt         n/a       n/a         n/a       n/a       0      49,717  n/a
-   R06 trimmed, extracted     final       +14.0     0.0         +6.9      n/a       0      49,717  n/a
+   R06 trimmed, extracted     final       +14.0     0.0         +6.9      n/a       0      49,717  6,135.6
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
