@@ -191,7 +191,21 @@ views from R06.
 7  Not done
 ===========
 
-The border-tap ECO was started on R06 (`make eco-final`) right after the
-base was finished. It added the same 18 cells, rerouted 36 nets globally and
-took the wires off 51,041 nets, and its detailed routing was still running
-when this record was written, so the ECO has no sign-off run and no views.
+The border-tap ECO was started on R06 (`make eco-final`, 8 threads) right
+after the base was finished. It added the same 18 cells, rerouted 36 nets
+globally and took the wires off 51,041 nets. Its router started as the base's
+did and was in its second pass when work stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16051.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The ECO therefore has no finished layout, no sign-off run and no views.
+
+Two points of the scripts were left as run. The routed repair and the ECO
+script each carry the same ten lines that take the wires off every net and
+call the router, and each still takes the wires off the changed nets before
+global routing, which the later step repeats. Folding both into one shared
+script changes the inputs of the ECO's stage, so it waits until the ECO is
+routed again.
