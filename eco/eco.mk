@@ -80,6 +80,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/layout.sum
 	cp $(BACKEND_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base.sdc
 	$(ECO_ORFS) RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
+# The flow's own copy step takes the SDC of its routing stage, which the
+# ECO does not have. The ECO's SDC is that of its fill stage.
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
