@@ -1079,18 +1079,22 @@ input that carries the loading side, which is either the load term or, where
 resizing swapped like pins, the loading net itself. That input is replaced by
 the NOR of its inverse and the tap's border flag, taken at the D pin of the S1
 border register. The change is one inverter for each distinct loading net and
-sixteen NOR gates, 18 cells on the base of run R02. No flop is added, so
-the clock tree and the scan chains are untouched.
+sixteen NOR gates, 18 cells on the base of run R06 as on that of run R02. No
+flop is added, so the clock tree and the scan chains are untouched.
 
 The new cells are placed beside the gates they drive. Every other cell is
 locked during legalisation, so that only the new cells move, and the script
-fails if a base cell moves. The nets whose pins changed are routed again
-globally. The detailed router works out pin access afresh, and on a routed
-database it stopped on pins that no change had touched, finding none of their
-access points inside the region it was repairing (DRT-1231). Every net
-therefore loses its wires and is routed again along its global route, the
-clock nets included, while the cells, their placement and the clock tree's
-cells stay as they are. Fill is then placed again around the new cells.
+fails if a base cell moves. Incremental global routing starts before the first
+edit, because it routes only the nets that change after its start, and the
+script fails if a changed net ends without a global route. The detailed router
+works out pin access afresh, and on a routed database it stopped on pins that
+no change had touched, finding none of their access points inside the region
+it was repairing (DRT-1231). Every net therefore loses its wires and is routed
+again along its global route, the clock nets included, while the cells, their
+placement and the clock tree's cells stay as they are. The router skips a net
+without a global route and reports no violation for it, so after routing the
+script fails on any signal net of two or more pins that has no wire. Fill is
+then placed again around the new cells.
 
 The border flags come from the S1 address logic and the load term from the
 intake and the ring's CONTROL register, so the added gates are timed against

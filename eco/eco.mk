@@ -72,7 +72,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_STAMPS)/layout.sum: $(BACKEND_RESULTS)/6_final.odb flow-force
 	$(call flow_stamp,$(BACKEND_RESULTS)/6_final.odb $(BACKEND_RESULTS)/6_final.sdc eco/eco.tcl \
-	  eco/eco.mk flow/scripts/route_prepare.tcl,$(ECO_INVERTER_CELL) $(ECO_GATE_CELL))
+	  eco/eco.mk flow/scripts/route_prepare.tcl flow/scripts/route_open_check.tcl,$(ECO_INVERTER_CELL) $(ECO_GATE_CELL))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/layout.sum
 	@mkdir -p $(ECO_RESULTS)

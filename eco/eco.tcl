@@ -137,6 +137,14 @@ for {set tap 0} {$tap < 16} {incr tap} {
 # New cells
 # ==================================================================
 
+# Fill gives way to the new cells. Incremental global routing follows
+# only the edits made after its start, so it starts ahead of them. Nets
+# connected before it, and left in place by legalisation, got no global
+# route and stayed open in the first routing of this ECO on run R06.
+remove_fillers
+source flow/scripts/route_prepare.tcl
+global_route -start_incremental
+
 set inverter_master [[ord::get_db] findMaster $::env(ECO_INVERTER_CELL)]
 set gate_master     [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
 
@@ -185,12 +193,8 @@ utl::report "[expr {[llength [$block getInsts]] - [dict size $before]}] cells ad
 # Placement
 # ==================================================================
 
-# Fill gives way to the new cells, and only they may move. A neighbour
-# pushed aside loses its routed pin access.
-remove_fillers
-source flow/scripts/route_prepare.tcl
-global_route -start_incremental
-
+# Only the new cells may move. A neighbour pushed aside loses its routed
+# pin access.
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before [$inst getName]] } {
@@ -233,6 +237,12 @@ foreach net $changed_nets {
 utl::report "[llength [lsort -unique $changed_nets]] nets rerouted"
 global_route -end_incremental
 
+foreach net [lsort -unique $changed_nets] {
+  if { [llength [$net getGuides]] == 0 } {
+    eco_fail "[$net getName] has no global route"
+  }
+}
+
 # The router works out pin access afresh, and on a routed database its
 # access points need not be those that the existing wires end on. Among
 # such wires the routed repair of run R04 stopped on pins that it had not
@@ -249,6 +259,7 @@ foreach net [$block getNets] {
 utl::report "Wires of $rewired nets taken off"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+source flow/scripts/route_open_check.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect
