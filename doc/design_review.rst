@@ -8,9 +8,9 @@ Coxswain-TEX design review
 Before design work began, the plan was reviewed by readers who had no part in
 it and were given only the requirements and the plan. Table 1 lists every fault
 they showed with a failing case (R1 to R14) and the project's own findings P1
-to P5, each with its severity, its fix and the test or run that covers it. The
-protocol models reproduce P1 and found P3 and P4, and P2 and P5 came up while
-the RTL was written. The models and their runs are described in the
+to P6, each with its severity, its fix and the test or run that covers it. The
+protocol models reproduce P1 and found P3 and P4, P2 and P5 came up while the
+RTL was written, and sign-off found P6 in the ECO's layout. The models and their runs are described in the
 Coxswain-TEX specification, section 14.
 
 .. list-table:: Table 1  Review findings
@@ -205,6 +205,17 @@ Coxswain-TEX specification, section 14.
        register ANDed with the inverted synchronized reset, which keeps the
        port timing of the Coxswain-TEX interface, section 6.1.
      - ``+test=core_reset``, the crossings check at sign-off
+   * - P6
+     - The ECO script made its edits before incremental global routing
+       started, and that routing follows only later changes. Ten of the new
+       NOR output nets got no global route, and the detailed router left them
+       open while it reported no violation.
+     - High
+     - Incremental global routing starts before the first edit. The script
+       fails on a changed net without a global route, and after detailed
+       routing on any signal net of two or more pins without a wire.
+     - sign-off routing and LVS (run S08 failed on the ten nets, S09
+       passed), the open-net check in the ECO script
 
 2  Second review
 ===============

@@ -76,20 +76,23 @@ with.
 5  Measured figures
 ===================
 
-The figures below are those of the base revision as handed off, run R06 and
-its sign-off run S07, which gave SIGNOFF PASS.
+The figures below are those of both revisions as handed off. The base is run
+R06 with its sign-off run S07, and the ECO is run E02 on R06 with its
+sign-off run S09. Both runs gave SIGNOFF PASS.
 
-.. table:: Table 2  Figures for integration, base revision
+.. table:: Table 2  Figures for integration
 
-   ====================================  ===========================  ========
-   Figure                                Value                        Run
-   ====================================  ===========================  ========
-   ``clk`` insertion delay, SS           308.8 ps                     R06
-   ``clk`` skew, SS / FF                 66.7 ps / 47.3 ps            R06
-   Static drop, VDD / VSS                2.77% / 2.45% of 0.7 V       S07
-   Power, workload activity, TT          117.2 mW                     S07
-   Cells                                 49,717                       R06
-   ====================================  ===========================  ========
+   ====================================  ====================  ====================
+   Figure                                Base (R06, S07)       ECO (E02, S09)
+   ====================================  ====================  ====================
+   ``clk`` insertion delay, SS           308.8 ps              305.3 ps
+   ``clk`` skew, SS / FF                 66.7 ps / 47.3 ps     65.6 ps / 45.5 ps
+   Static drop, VDD / VSS                2.77% / 2.45%         2.77% / 2.45%
+   Power, workload activity, TT          117.2 mW              116.5 mW
+   Cells                                 49,717                49,735
+   ====================================  ====================  ====================
 
 The block's own drop of 2.77% leaves 0.23% of the specification's 3% for the
-chip grid between the bumps and the block's M9 pins.
+chip grid between the bumps and the block's M9 pins. The ECO keeps the base's
+outline, pins, clock tree and grid, so both revisions share one abstract and
+one floorplan slot at the top.

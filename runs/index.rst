@@ -42,6 +42,10 @@ the file named in the first column.
    R05 trimmed, extracted     final       +13.7     0.0         +2.7      n/a       0      49,580  6,120.2
    R06 routed repair          drt         n/a       n/a         n/a       n/a       0      49,717  n/a
    R06 trimmed, extracted     final       +14.0     0.0         +6.9      n/a       0      49,717  6,135.6
+   E01 ECO on R06             drt         n/a       n/a         n/a       n/a       0      49,735  n/a
+   E01 finished, extracted    final       +17.0     0.0         +7.6      n/a       0      49,735  6,137.1
+   E02 ECO on R06             drt         n/a       n/a         n/a       n/a       0      49,735  n/a
+   E02 finished, extracted    final       +15.8     0.0         +6.6      n/a       0      49,735  6,137.1
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -55,4 +59,7 @@ b04_first_signoff.rst, and R02 with its runs S02 and S03 in
 b05_second_signoff.rst. R03 with its run S04, and R04, whose routed
 repair stopped in the router, are described in b06_third_signoff.rst, and
 R05 with its run S05, and the routed repair R06, in b07_fourth_signoff.rst.
+The border-tap ECO's layouts E01 and E02 on R06, with their sign-off runs S08
+and S09, are described in b08_eco_signoff.rst. E01's router reported no
+violation, but ten of its nets had no wires.
 Area after routing is sign-off's cell area.
