@@ -65,7 +65,7 @@
        end
      end
      pin_rst_n      = rst_n === 1'b1;
-@@ -1175,15 +1176,11 @@
+@@ -1183,15 +1184,11 @@
      endcase
    endfunction
  
@@ -82,7 +82,7 @@
    endfunction
  
    function automatic tex_request simple_quad(input int slot, input int component);
-@@ -1321,6 +1318,19 @@
+@@ -1329,6 +1326,19 @@
      return request;
    endfunction
  
@@ -102,7 +102,7 @@
    function automatic tex_request mixed_quad(input bit [3:0] slot_mask);
      int slot;
      int component;
-@@ -1420,6 +1430,7 @@
+@@ -1428,6 +1438,7 @@
      pin_beat_addresses.delete();
      pin_return_cycles.delete();
      pin_return_data.delete();
@@ -110,7 +110,7 @@
      pin_req_valid_at.delete();
      pin_fill_valid_at.delete();
      pin_fill_ready_in.delete();
-@@ -1540,6 +1551,30 @@
+@@ -1548,6 +1559,30 @@
      end
    endtask
  
@@ -141,7 +141,7 @@
    task automatic settled_counter(input int which, output bit [31:0] value);
      wait_idle();
      ring_wait_cycles(WRITE_EFFECT_RING_CYCLES + 1);
-@@ -1913,9 +1948,120 @@
+@@ -1921,9 +1956,120 @@
      wait_idle();
    endtask
  
@@ -262,7 +262,7 @@
  
      for (int b = 0; b < 16; b++)
        push_quad(one_bank_quad(b % 4, b % 4, b));
-@@ -2849,7 +2995,6 @@
+@@ -2857,7 +3003,6 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("error_limit=%d", error_limit));
@@ -270,7 +270,7 @@
      if ($value$plusargs("node_id=%h", node))
        ring_node_id = node[7:0];
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -2868,7 +3013,7 @@
+@@ -2876,7 +3021,7 @@
      for (int s = 0; s < 4; s++)
        last_beat_edge[s] = -1;
  

@@ -622,6 +622,7 @@ module tex_sampler_tb;
   bit          ring_background    = 1'b1;
   int          pending_knowledge  = PENDING_LOW;
   longint      ring_reset_end     = -1000;
+  realtime     ring_reset_end_time = 0.0;
   int          ring_served_count  = 0;
   realtime     copy_age_max       = 0.0;
 
@@ -651,6 +652,12 @@ module tex_sampler_tb;
     realtime window_start;
     realtime superseded;
     window_start = read_time - copy_age_time;
+
+    // From the third to the seventh edge after a ring reset, only values captured after it
+    if (ring_edge > ring_reset_end + RING_RESET_EARLY_ZERO && ring_edge <= ring_reset_end + RING_RESET_ZERO_CYCLES &&
+        ring_reset_end_time > window_start)
+      window_start = ring_reset_end_time;
+
     age = 0.0;
     superseded = -1.0;
     for (int i = history.size() - 1; i >= 0; i--) begin
@@ -721,7 +728,7 @@ module tex_sampler_tb;
       copy_first_edge = ring_edge;
 
     if (!copy_value_allowed(offset == 8'h01 ? 0 : int'(offset) - 3, value, read_time, age))
-      mismatch($sformatf("ring edge %0d: register %h reads %h, no value of the last %0d ring cycles (ring reset end %0d, last write %0d)",
+      mismatch($sformatf("ring edge %0d: register %h reads %h, no value allowed at this edge (age limit %0d ring cycles, ring reset end %0d, last write %0d)",
                          ring_edge, offset, value, COPY_AGE_RING_CYCLES, ring_reset_end, write_edge));
     else if (age > copy_age_max)
       copy_age_max = age;
@@ -917,6 +924,7 @@ module tex_sampler_tb;
     ring_sync_first  = ring_rst_n;
     if (ring_in_reset && ring_sync_second) begin
       ring_reset_end    = ring_edge;
+      ring_reset_end_time = read_time;
       write_open        = 1'b0;
       copy_first_edge   = -1;
       copy_expect_value = history_last[0] != 0 || history_last[1] != 0;
