@@ -77,13 +77,13 @@ with.
 ===================
 
 The figures below are those of both revisions as handed off. The base is run
-R06 with its sign-off run S07, and the ECO is run E02 on R06 with its
-sign-off run S09. Both runs gave SIGNOFF PASS.
+R06 with its sign-off run S10, and the ECO is run E02 on R06 with its
+sign-off run S11. Both runs gave SIGNOFF PASS.
 
 .. table:: Table 2  Figures for integration
 
    ====================================  ====================  ====================
-   Figure                                Base (R06, S07)       ECO (E02, S09)
+   Figure                                Base (R06, S10)       ECO (E02, S11)
    ====================================  ====================  ====================
    ``clk`` insertion delay, SS           308.8 ps              305.3 ps
    ``clk`` skew, SS / FF                 66.7 ps / 47.3 ps     65.6 ps / 45.5 ps

@@ -20,12 +20,16 @@ entering on the west and returns leaving on the east.
 
 ## Status
 
-Both revisions are **signed off**. Sign-off run S07 on run R06 gave
-`SIGNOFF PASS tex_sampler: 28 passed` for the base, and S09 on E02, the
+Both revisions are **signed off**. Sign-off run S10 on run R06 gave
+`SIGNOFF PASS tex_sampler: 28 passed` for the base, and S11 on E02, the
 border-tap ECO applied to R06, gave `SIGNOFF PASS tex_sampler_eco: 29
-passed`. The project's own checks passed on both databases. The RTL is frozen at commit e0328d6. R06 was
-built with the flow of commit 81ab6ec (routed repair) on run R05's routing,
-flow of commit df847f1, and E02 with the ECO script of commit 0b3859d.
+passed`. Both ran with the testbench of commit 8bea86c, whose copy
+check after a ring reset catches a mutant that a second draw had left
+(runs/b09_bench_and_rebuild.rst). The earlier runs S07 and S09 passed on the
+same layouts with the older bench. The project's own checks passed on both
+databases. The RTL is frozen at commit e0328d6. R06 was built with the flow
+of commit 81ab6ec (routed repair) on run R05's routing, flow of commit
+df847f1, and E02 with the ECO script of commit 0b3859d.
 
 The ECO adds 18 cells (16 NOR gates and 2 inverters) and moves none, so
 border taps never enter the pending mask. Its first layout, E01, routed with
@@ -37,17 +41,17 @@ runs/b07_fourth_signoff.rst those of the base's closure.
 
 The following table compares the specification's targets with the measured
 figures of both revisions. Slack, slew, power, IR and clock pin figures are
-sign-off's, from S07 on R06 and S09 on E02, which runs/signoff.csv records.
+sign-off's, from S10 on R06 and S11 on E02, which runs/signoff.csv records.
 Clock insertion, skew and the SLVT share are the flow's extracted figures of
 R06 and E02. Bench and floorplan figures of the base come from the
 clean-clone CI run of commit e757c79.
 
-| Target | Specification | Base (R06, S07) | ECO (E02, S09) |
+| Target | Specification | Base (R06, S10) | ECO (E02, S11) |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +14.0 ps | +15.8 ps |
 | Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +6.9 ps | +6.6 ps |
-| Throughput without conflicts | 100% | 100% (CI) | 100% (S09) |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (CI) | 8 cycles (S09) |
+| Throughput without conflicts | 100% | 100% (CI) | 100% (S11) |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (CI) | 8 cycles (S11) |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | met |
 | Core insertion delay | at most 350 ps | 308.8 ps at SS | 305.3 ps at SS |
 | Core skew, SRAM clock pins included | at most 80 ps | 66.7 ps at SS, 47.3 ps at FF | 65.6 ps at SS, 45.5 ps at FF |
@@ -65,14 +69,17 @@ clean-clone CI run of commit e757c79.
 
 ## What is closed and what is open
 
-Closed on both revisions: every sign-off check (S07 and S09), and the
+Closed on both revisions: every sign-off check (S10 and S11), and the
 project's own checks on R06 and on E02: the scan shift simulation through all
 nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
 four-state reset simulation, the clock tree check, the SLVT share and the
 shift clock check. The bench passes all twelve runs on the RTL and on both
 netlists, coverage reaches the 90% bar and runs in CI, and the bench catches
-27 of 30 drawn mutants on the base; the three survivors on each revision only
+27 of 30 drawn mutants on the base. The three survivors on each revision only
 hold a clock-gate enable or an SRAM read enable open, which no port can show.
+A second draw (seed 2) is caught but for one mutant that acts only while
+`scan_en` is 1, which no run of a bench that also runs on the netlists can
+raise.
 The protocol models pass (`make model`). `make views` and `make eco-views`
 built the twelve views of each revision from R06 and E02, with each timing
 model in a session of its own. CI (`.ci/run`) passed with an empty HOME from
