@@ -61,7 +61,8 @@ repair stopped in the router, are described in b06_third_signoff.rst, and
 R05 with its run S05, and the routed repair R06, in b07_fourth_signoff.rst.
 The border-tap ECO's layouts E01 and E02 on R06, with their sign-off runs S08
 and S09, are described in b08_eco_signoff.rst. The sign-off runs S10 and S11, which repeat
-S07 and S09 with the testbench of commit 8bea86c, and the clean rebuild C01
-are described in b09_bench_and_rebuild.rst. E01's router reported no
+S07 and S09 with the testbench of commit 8bea86c, the clean rebuilds C01
+and C02, and the run S12 on C02's rebuilt base are described in
+b09_bench_and_rebuild.rst. E01's router reported no
 violation, but ten of its nets had no wires.
 Area after routing is sign-off's cell area.

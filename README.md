@@ -27,7 +27,9 @@ passed`. Both ran with the testbench of commit 8bea86c, whose copy
 check after a ring reset catches a mutant that a second draw had left
 (runs/b09_bench_and_rebuild.rst). The earlier runs S07 and S09 passed on the
 same layouts with the older bench. The project's own checks passed on both
-databases. The RTL is frozen at commit e0328d6. R06 was built with the flow
+databases. A clean rebuild of the committed files on a new machine (C02)
+reproduced the base with the same flow figures, and S12 on it gave the same
+SIGNOFF PASS with every recorded figure unchanged. The RTL is frozen at commit e0328d6. R06 was built with the flow
 of commit 81ab6ec (routed repair) on run R05's routing, flow of commit
 df847f1, and E02 with the ECO script of commit 0b3859d.
 
@@ -79,7 +81,8 @@ netlists, coverage reaches the 90% bar and runs in CI, and the bench catches
 hold a clock-gate enable or an SRAM read enable open, which no port can show.
 A second draw (seed 2) is caught but for one mutant that acts only while
 `scan_en` is 1, which no run of a bench that also runs on the netlists can
-raise.
+raise. A third draw (seed 3) leaves three survivors on each revision, each of
+which only loads a register that no output reads before its next load.
 The protocol models pass (`make model`). `make views` and `make eco-views`
 built the twelve views of each revision from R06 and E02, with each timing
 model in a session of its own. CI (`.ci/run`) passed with an empty HOME from
@@ -89,7 +92,9 @@ Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
 for the chip grid above the block. The routed repair and the ECO script carry
 the same ten lines that take every net's wires off and route again, which
-could be one shared script. The locked limits plan 96,000 cells where the
+could be one shared script. The clean rebuild has reproduced the base only:
+its ECO stage had not finished when the figures above were written, so E02
+still rests on the build of the earlier machine. The locked limits plan 96,000 cells where the
 specification plans 48,000, which `signoff/pending` lists.
 
 The block is one hardened level, so flat timing across a hierarchy does
