@@ -129,17 +129,17 @@ signed off.
 
 .. table:: Table 2  Finished base of C02 against R06
 
-   ==================================  ==========  ==========
-   Figure                              R06         C02
-   ==================================  ==========  ==========
-   Setup, extracted, SS (ps)           +14.0       +14.0
-   Hold, extracted, FF (ps)            +6.9        +6.9
-   Cells                               49,717      49,717
-   Hold buffers                        6,055       6,055
-   Insertion, extracted, SS (ps)       308.8       308.8
-   Skew, extracted, SS / FF (ps)       66.7 / 47.3 66.7 / 47.3
-   SLVT share (%)                      2.1         2.1
-   ==================================  ==========  ==========
+   ==================================  ============  ============
+   Figure                              R06           C02
+   ==================================  ============  ============
+   Setup, extracted, SS (ps)           +14.0         +14.0
+   Hold, extracted, FF (ps)            +6.9          +6.9
+   Cells                               49,717        49,717
+   Hold buffers                        6,055         6,055
+   Insertion, extracted, SS (ps)       308.8         308.8
+   Skew, extracted, SS / FF (ps)       66.7 / 47.3   66.7 / 47.3
+   SLVT share (%)                      2.1           2.1
+   ==================================  ============  ============
 
 The database file itself differs from R06's in its bytes (sha256 8c371e17
 against 2c6d3041), as C01's global route database did where its DEF was
@@ -169,13 +169,15 @@ reset, skew among the registers was 66.7 ps at SS and 47.3 ps at FF, SLVT was
 2.1% of cells, and all 4,728 scan flops were clocked in shift.
 
 7  Not done
-==========
+===========
 
 The DRC of S10, S11 and S12 ran on the same 72 of the die's 357 windows of
 10 um, which sign-off draws from its default seed. A draw with `--seed 2` on
-R06 (`--only drc`) passed on 72 more windows, 31 of them new, so that 103
-windows have been checked on the base layout. The ECO revision's DRC has
-only the default draw.
+R06 (`--only drc`) passed on 72 windows, 31 of them new, and one with
+`--seed 3` on C02's base passed on 72 windows, 33 of them outside the default
+draw (4 jobs, 25 minutes). The windows of the second draw were lost with the
+old machine, so the union of all three is not known. It holds at least 105
+windows. The ECO revision's DRC has only the default draw.
 
 C02's ECO stage and the ECO's sign-off on a rebuilt E02 did not finish in
 this record.

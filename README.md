@@ -46,7 +46,7 @@ figures of both revisions. Slack, slew, power, IR and clock pin figures are
 sign-off's, from S10 on R06 and S11 on E02, which runs/signoff.csv records.
 Clock insertion, skew and the SLVT share are the flow's extracted figures of
 R06 and E02. Bench and floorplan figures of the base come from the
-clean-clone CI run of commit 770c182.
+clean-clone CI run of commit 010e7ba.
 
 | Target | Specification | Base (R06, S10) | ECO (E02, S11) |
 |---|---|---|---|
@@ -86,7 +86,7 @@ which only loads a register that no output reads before its next load.
 The protocol models pass (`make model`). `make views` and `make eco-views`
 built the twelve views of each revision from R06 and E02, with each timing
 model in a session of its own. CI (`.ci/run`) passed with an empty HOME from
-a clean clone of commit 770c182 in 17 minutes.
+a clean clone of commit 010e7ba in 16 minutes.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
