@@ -147,8 +147,9 @@ identical. R06's DEF was lost with the old machine, so the two routed
 databases were not compared shape by shape. The sign-off run of section 6
 reads every figure it records the same as S10.
 
-The ECO stage of C02 started at 4 hours and was still in its detailed route
-when this record was written.
+The ECO stage of C02 started at 4 hours. Its router's first pass left 16,206
+violations, E02's count (runs/b08_eco_signoff.rst, section 4), and it was
+still routing when this record was written.
 
 6  Sign-off run S12 on the rebuilt base
 =======================================

@@ -46,6 +46,9 @@ the file named in the first column.
    E01 finished, extracted    final       +17.0     0.0         +7.6      n/a       0      49,735  6,137.1
    E02 ECO on R06             drt         n/a       n/a         n/a       n/a       0      49,735  n/a
    E02 finished, extracted    final       +15.8     0.0         +6.6      n/a       0      49,735  6,137.1
+   C01 first detailed route   drt         n/a       n/a         n/a       n/a       0      49,580  n/a
+   C02 rebuilt R06, finished  final       +14.0     0.0         +6.9      n/a       0      49,717  6,135.6
+   C02 ECO stage              drt         n/a       n/a         n/a       n/a       16,206 49,735  n/a
    =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -63,6 +66,8 @@ The border-tap ECO's layouts E01 and E02 on R06, with their sign-off runs S08
 and S09, are described in b08_eco_signoff.rst. The sign-off runs S10 and S11, which repeat
 S07 and S09 with the testbench of commit 8bea86c, the clean rebuilds C01
 and C02, and the run S12 on C02's rebuilt base are described in
-b09_bench_and_rebuild.rst. E01's router reported no
+b09_bench_and_rebuild.rst. C01 stopped with its machine during the
+routed repair. C02's ECO row is the router's count after its first pass,
+where the run was left at landing. E01's router reported no
 violation, but ten of its nets had no wires.
 Area after routing is sign-off's cell area.

@@ -29,9 +29,10 @@ check after a ring reset catches a mutant that a second draw had left
 same layouts with the older bench. The project's own checks passed on both
 databases. A clean rebuild of the committed files on a new machine (C02)
 reproduced the base with the same flow figures, and S12 on it gave the same
-SIGNOFF PASS with every recorded figure unchanged. The RTL is frozen at commit e0328d6. R06 was built with the flow
-of commit 81ab6ec (routed repair) on run R05's routing, flow of commit
-df847f1, and E02 with the ECO script of commit 0b3859d.
+SIGNOFF PASS with every recorded figure unchanged. The RTL is frozen at
+commit e0328d6. R06 was built with the flow of commit 81ab6ec (routed repair)
+on run R05's routing, flow of commit df847f1, and E02 with the ECO script of
+commit 0b3859d.
 
 The ECO adds 18 cells (16 NOR gates and 2 inverters) and moves none, so
 border taps never enter the pending mask. Its first layout, E01, routed with
@@ -92,10 +93,11 @@ Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
 for the chip grid above the block. The routed repair and the ECO script carry
 the same ten lines that take every net's wires off and route again, which
-could be one shared script. The clean rebuild has reproduced the base only:
-its ECO stage had not finished when the figures above were written, so E02
-still rests on the build of the earlier machine. The locked limits plan 96,000 cells where the
-specification plans 48,000, which `signoff/pending` lists.
+could be one shared script. The clean rebuild has reproduced the base only.
+Its ECO stage had not finished when the figures above were written, so E02
+still rests on the build of the earlier machine. The locked limits plan
+96,000 cells where the specification plans 48,000, which `signoff/pending`
+lists.
 
 The block is one hardened level, so flat timing across a hierarchy does
 not apply.
