@@ -10,46 +10,46 @@ the file named in the first column.
 
 .. table:: Table 1  Runs
 
-   =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
-   Run                        Stage       WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells   Area
-   =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
-   P01 stock synthesis        placement   -264.0    -72,247.9   n/a       n/a       n/a    37,769  5,230.6
-   P01 -noabc, delay ABC      placement   -26.1     -204.0      n/a       n/a       n/a    39,599  5,245.3
-   P01 -noabc, ABC_AREA       placement   +2.8      0.0         n/a       n/a       n/a    41,967  5,395.9
-   P02 chosen settings        placement   +5.4      0.0         n/a       n/a       n/a    42,422  5,399.0
-   B01 clock tree and repair  cts         +5.0      0.0         +13.3     n/a       n/a    46,575  n/a
-   B02 global route           grt         +5.1      0.0         +12.2     0         n/a    47,374  n/a
-   B03 detailed route         drt         n/a       n/a         n/a       n/a       3,446  47,374  n/a
-   T01 LVT tree, old netlist  cts         +5.3      0.0         +7.6      n/a       n/a    49,920  n/a
-   B04 SLVT tree              cts         +5.1      0.0         +12.3     n/a       n/a    48,243  n/a
-   R01 global route           grt         -26.8     -558.8      +8.0      0         n/a    48,819  n/a
-   R01 detailed route         drt         n/a       n/a         n/a       n/a       0      48,819  n/a
-   R01 finished, extracted    final       +11.9     0.0         +0.3      n/a       0      48,819  6,022.8
-   T02 narrower guard, P03    cts         +5.1      0.0         +11.2     n/a       n/a    48,320  n/a
-   T02 global route           grt         +4.6      0.0         +12.0     0         n/a    49,048  n/a
-   B05 tree, narrower guard   cts         +5.4      0.0         +9.4      n/a       n/a    48,130  n/a
-   R02 global route           grt         +5.1      0.0         +12.5     0         n/a    48,755  n/a
-   R02 detailed route         drt         n/a       n/a         n/a       n/a       0      48,755  n/a
-   R02 trimmed, extracted     final       +3.6      0.0         +1.5      n/a       0      48,755  6,016.2
-   R03 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
-   R03 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
-   R03 trimmed, extracted     final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
-   R04 global route           grt         -9.9      -98.1       +4.9      0         n/a    48,804  n/a
-   R04 detailed route         drt         n/a       n/a         n/a       n/a       0      48,804  n/a
-   R04 finished, no repair    final       +16.5     0.0         -4.6      n/a       0      48,804  n/a
-   R05 global route           grt         +4.2      0.0         +13.7     0         n/a    49,580  n/a
-   R05 detailed route         drt         n/a       n/a         n/a       n/a       0      49,580  n/a
-   R05 trimmed, extracted     final       +13.7     0.0         +2.7      n/a       0      49,580  6,120.2
-   R06 routed repair          drt         n/a       n/a         n/a       n/a       0      49,717  n/a
-   R06 trimmed, extracted     final       +14.0     0.0         +6.9      n/a       0      49,717  6,135.6
-   E01 ECO on R06             drt         n/a       n/a         n/a       n/a       0      49,735  n/a
-   E01 finished, extracted    final       +17.0     0.0         +7.6      n/a       0      49,735  6,137.1
-   E02 ECO on R06             drt         n/a       n/a         n/a       n/a       0      49,735  n/a
-   E02 finished, extracted    final       +15.8     0.0         +6.6      n/a       0      49,735  6,137.1
-   C01 first detailed route   drt         n/a       n/a         n/a       n/a       0      49,580  n/a
-   C02 rebuilt R06, finished  final       +14.0     0.0         +6.9      n/a       0      49,717  6,135.6
-   C02 ECO stage              drt         n/a       n/a         n/a       n/a       16,206 49,735  n/a
-   =========================  ==========  ========  ==========  ========  ========  =====  ======  ========
+   =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
+   Run                        Stage       WNS (ps)  TNS (ps)    Hold      Overflow  DRC     Cells   Area
+   =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
+   P01 stock synthesis        placement   -264.0    -72,247.9   n/a       n/a       n/a     37,769  5,230.6
+   P01 -noabc, delay ABC      placement   -26.1     -204.0      n/a       n/a       n/a     39,599  5,245.3
+   P01 -noabc, ABC_AREA       placement   +2.8      0.0         n/a       n/a       n/a     41,967  5,395.9
+   P02 chosen settings        placement   +5.4      0.0         n/a       n/a       n/a     42,422  5,399.0
+   B01 clock tree and repair  cts         +5.0      0.0         +13.3     n/a       n/a     46,575  n/a
+   B02 global route           grt         +5.1      0.0         +12.2     0         n/a     47,374  n/a
+   B03 detailed route         drt         n/a       n/a         n/a       n/a       3,446   47,374  n/a
+   T01 LVT tree, old netlist  cts         +5.3      0.0         +7.6      n/a       n/a     49,920  n/a
+   B04 SLVT tree              cts         +5.1      0.0         +12.3     n/a       n/a     48,243  n/a
+   R01 global route           grt         -26.8     -558.8      +8.0      0         n/a     48,819  n/a
+   R01 detailed route         drt         n/a       n/a         n/a       n/a       0       48,819  n/a
+   R01 finished, extracted    final       +11.9     0.0         +0.3      n/a       0       48,819  6,022.8
+   T02 narrower guard, P03    cts         +5.1      0.0         +11.2     n/a       n/a     48,320  n/a
+   T02 global route           grt         +4.6      0.0         +12.0     0         n/a     49,048  n/a
+   B05 tree, narrower guard   cts         +5.4      0.0         +9.4      n/a       n/a     48,130  n/a
+   R02 global route           grt         +5.1      0.0         +12.5     0         n/a     48,755  n/a
+   R02 detailed route         drt         n/a       n/a         n/a       n/a       0       48,755  n/a
+   R02 trimmed, extracted     final       +3.6      0.0         +1.5      n/a       0       48,755  6,016.2
+   R03 global route           grt         -9.9      -98.1       +4.9      0         n/a     48,804  n/a
+   R03 detailed route         drt         n/a       n/a         n/a       n/a       0       48,804  n/a
+   R03 trimmed, extracted     final       +16.5     0.0         -4.6      n/a       0       48,804  n/a
+   R04 global route           grt         -9.9      -98.1       +4.9      0         n/a     48,804  n/a
+   R04 detailed route         drt         n/a       n/a         n/a       n/a       0       48,804  n/a
+   R04 finished, no repair    final       +16.5     0.0         -4.6      n/a       0       48,804  n/a
+   R05 global route           grt         +4.2      0.0         +13.7     0         n/a     49,580  n/a
+   R05 detailed route         drt         n/a       n/a         n/a       n/a       0       49,580  n/a
+   R05 trimmed, extracted     final       +13.7     0.0         +2.7      n/a       0       49,580  6,120.2
+   R06 routed repair          drt         n/a       n/a         n/a       n/a       0       49,717  n/a
+   R06 trimmed, extracted     final       +14.0     0.0         +6.9      n/a       0       49,717  6,135.6
+   E01 ECO on R06             drt         n/a       n/a         n/a       n/a       0       49,735  n/a
+   E01 finished, extracted    final       +17.0     0.0         +7.6      n/a       0       49,735  6,137.1
+   E02 ECO on R06             drt         n/a       n/a         n/a       n/a       0       49,735  n/a
+   E02 finished, extracted    final       +15.8     0.0         +6.6      n/a       0       49,735  6,137.1
+   C01 first detailed route   drt         n/a       n/a         n/a       n/a       0       49,580  n/a
+   C02 rebuilt R06, finished  final       +14.0     0.0         +6.9      n/a       0       49,717  6,135.6
+   C02 ECO stage              drt         n/a       n/a         n/a       n/a       16,206  49,735  n/a
+   =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
 clock tree. B03's DRC count is the router's own count after its second
