@@ -26,11 +26,11 @@ diff -ru a/rtl/tex_arbiter.sv b/rtl/tex_arbiter.sv
    input  logic [119:0]                 bank_conflict,
    input  logic [15:0]                  border,
 +  input  logic [15:0]                  border_next,
+   input  logic [15:0]                  offered_banks,
    input  logic [15:0]                  claim_banks,
    input  logic [1:0]                   queued,
- 
-@@ -167,11 +168,10 @@
-   assign fill_blocked_next = fill_wait_next != 2'd0;
+@@ -188,11 +189,10 @@
+   end
  
    // Pending mask
 -  // Border taps are read like any other tap in this revision. The ECO sets
@@ -56,7 +56,7 @@ diff -ru a/rtl/tex_sampler.sv b/rtl/tex_sampler.sv
    logic [119:0]                same_texel;
    logic [119:0]                bank_conflict;
    logic [1:0]                  quad_slot;
-@@ -165,6 +166,7 @@
+@@ -172,6 +173,7 @@
      .bank_select    (bank_select),
      .tap_word       (tap_word),
      .border         (border),
@@ -64,11 +64,11 @@ diff -ru a/rtl/tex_sampler.sv b/rtl/tex_sampler.sv
      .same_texel     (same_texel),
      .bank_conflict  (bank_conflict),
      .quad_slot      (quad_slot),
-@@ -182,6 +184,7 @@
+@@ -189,6 +191,7 @@
      .same_texel     (same_texel),
      .bank_conflict  (bank_conflict),
      .border         (border),
 +    .border_next    (border_next),
+     .offered_banks  (offered_banks),
      .claim_banks    (claim_banks),
      .queued         (queued),
-     .hold           (hold),

@@ -13,6 +13,7 @@ module tex_arbiter #(
   input  logic [119:0]                 same_texel,
   input  logic [119:0]                 bank_conflict,
   input  logic [15:0]                  border,
+  input  logic [15:0]                  offered_banks,
   input  logic [15:0]                  claim_banks,
   input  logic [1:0]                   queued,
 
@@ -71,6 +72,7 @@ module tex_arbiter #(
   logic              fill_conflict;
   logic [1:0]        fill_wait;
   logic [1:0]        fill_wait_next;
+  logic              occupied_next;
 
   // Lane sharing
   // Tap t rides lane t mod TAP_LANES, and an upper tap waits while the
@@ -163,8 +165,27 @@ module tex_arbiter #(
   // deferred one and those queued in the intake, counted down as they leave.
   assign fill_wait_next = fill_conflict ? 2'd1 + queued
                                         : fill_wait - 2'(last & fill_blocked);
-  assign fill_blocked = fill_wait != 2'd0;
-  assign fill_blocked_next = fill_wait_next != 2'd0;
+  assign occupied_next = load | (|remaining);
+
+  if (TAP_LANES == 16) begin : g_deferral
+    assign fill_blocked = fill_wait != 2'd0;
+    assign fill_blocked_next = fill_wait_next != 2'd0;
+  end else begin : g_no_deferral
+    logic [15:0] tap_offered;
+    logic [15:0] free_taps;
+
+    // Below 16 lanes a quad in a stream has no cycles to spare, so a beat
+    // never lengthens one. It may take the banks of lower taps on unshared
+    // lanes in a first cycle that an upper tap will follow anyway, and
+    // otherwise only banks that no eligible tap names.
+    for (genvar t = 0; t < 16; t++) begin : g_offered
+      assign tap_offered[t] = |(bank_select[t] & offered_banks);
+      assign free_taps[t] = first & lane_blocked & (t >= 16 - TAP_LANES) & (t < TAP_LANES);
+    end
+
+    assign fill_blocked = |(eligible & tap_offered & ~free_taps);
+    assign fill_blocked_next = occupied_next;
+  end
 
   // Pending mask
   // Border taps are read like any other tap in this revision. The ECO sets

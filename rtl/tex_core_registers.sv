@@ -52,12 +52,13 @@ module tex_core_registers (
   logic control_load;
   logic counter_clear;
 
-  // The acknowledge follows the synchronised request, so a write is
-  // applied once per request and again after a core reset if the
-  // request is still raised then.
+  // The acknowledge is held high through a core reset and falls only
+  // once the request is seen low. A request raised before the reset ends
+  // is withdrawn unapplied, because after power-up it cannot be told from
+  // the ring side's power-up state, and the ring refuses writes meanwhile.
   always_ff @(posedge clk) begin
     if (core_reset)
-      write_acknowledge <= 1'b0;
+      write_acknowledge <= 1'b1;
     else
       write_acknowledge <= write_request_sync;
   end

@@ -2,7 +2,9 @@
 // tex_fill_intake.sv   Fill beat intake, bank claim and write data
 // ------------------------------------------------------------------
 
-module tex_fill_intake (
+module tex_fill_intake #(
+  parameter int TAP_LANES = 16
+) (
   input  logic             clock,
   input  logic             reset,
   input  logic             scan_en,
@@ -16,7 +18,9 @@ module tex_fill_intake (
   input  logic             fill_blocked,
   input  logic             fill_blocked_next,
 
+  output logic [15:0]      offered_banks,
   output logic [15:0]      claim_banks,
+  output logic             beat_refused,
   output logic [7:0]       fill_word,
   output logic [3:0][63:0] write_data
 );
@@ -29,19 +33,31 @@ module tex_fill_intake (
   logic [3:0]   plain_row;
   logic [3:0]   swizzled_row;
   logic [3:0]   claim_row;
+  logic         beat_valid_next;
+  logic         ready_next;
   logic [255:0] beat_data;
   logic         beat_clock;
   logic         write_clock;
 
   assign accept = fill_valid & fill_ready;
   assign claim = beat_valid & ~fill_blocked;
+  assign beat_refused = beat_valid & fill_blocked;
+  assign beat_valid_next = accept | beat_refused;
 
   // Handshake
+  // Below 16 lanes a beat can be refused in any cycle with a quad in S2,
+  // so ready falls while a beat may still be waiting in the next cycle.
+  if (TAP_LANES == 16) begin : g_ready_deferral
+    assign ready_next = ~fill_blocked_next;
+  end else begin : g_ready_beat
+    assign ready_next = ~(fill_blocked_next & beat_valid_next);
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       ready_register <= 1'b0;
     end else begin
-      ready_register <= ~fill_blocked_next;
+      ready_register <= ready_next;
     end
   end
 
@@ -51,7 +67,7 @@ module tex_fill_intake (
   // no reset. It clears itself during reset because fill_ready is low and the
   // fill block is cleared, which lets a waiting beat claim.
   always_ff @(posedge clock) begin
-    beat_valid <= accept | (beat_valid & fill_blocked);
+    beat_valid <= beat_valid_next;
   end
 
   // Beat register
@@ -76,8 +92,9 @@ module tex_fill_intake (
   // Both bank rows are decoded at acceptance and the swizzle picks one at the
   // claim. This keeps the CONTROL decode out of the arbitration loop.
   assign claim_row = swizzle ? swizzled_row : plain_row;
-  assign claim_banks = {16{claim}} & {{4{claim_row[3]}}, {4{claim_row[2]}},
-                                      {4{claim_row[1]}}, {4{claim_row[0]}}};
+  assign offered_banks = {16{beat_valid}} & {{4{claim_row[3]}}, {4{claim_row[2]}},
+                                             {4{claim_row[1]}}, {4{claim_row[0]}}};
+  assign claim_banks = {16{claim}} & offered_banks;
   assign fill_word = beat_word;
 
   // Write data, texel j for bank column j

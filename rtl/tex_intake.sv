@@ -21,6 +21,7 @@ module tex_intake (
   input  logic [1:0]  req_component,
 
   input  logic        hold,
+  input  logic        fill_waiting,
   input  logic [1:0]  s2_slot,
 
   output logic        head_advance,
@@ -100,7 +101,7 @@ module tex_intake (
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
-      ready_register <= ~skid_valid_next;
+      ready_register <= ~skid_valid_next & ~fill_waiting;
     end
   end
 

@@ -86,7 +86,10 @@ module tex_sampler #(
   logic                        count_deferral;
   logic [4:0]                  count_border;
 
+  logic [15:0]                 offered_banks;
   logic [15:0]                 claim_banks;
+  logic                        beat_refused;
+  logic                        fill_waiting;
   logic [7:0]                  fill_word;
   logic [3:0][63:0]            write_data;
 
@@ -112,6 +115,9 @@ module tex_sampler #(
     .reset      (core_reset)
   );
 
+  // Quad intake stops for a refused beat below 16 lanes
+  assign fill_waiting = (TAP_LANES < 16) & beat_refused;
+
   // S0 intake
   tex_intake u_intake (
     .clock              (clk),
@@ -130,6 +136,7 @@ module tex_sampler #(
     .req_address_mode   (req_address_mode),
     .req_component      (req_component),
     .hold               (hold),
+    .fill_waiting       (fill_waiting),
     .s2_slot            (quad_slot),
     .head_advance       (head_advance),
     .head_u             (head_u),
@@ -182,6 +189,7 @@ module tex_sampler #(
     .same_texel     (same_texel),
     .bank_conflict  (bank_conflict),
     .border         (border),
+    .offered_banks  (offered_banks),
     .claim_banks    (claim_banks),
     .queued         (queued),
     .hold           (hold),
@@ -200,7 +208,9 @@ module tex_sampler #(
     .count_border   (count_border)
   );
 
-  tex_fill_intake u_fill (
+  tex_fill_intake #(
+    .TAP_LANES (TAP_LANES)
+  ) u_fill (
     .clock         (clk),
     .reset         (core_reset),
     .scan_en       (scan_en),
@@ -211,7 +221,9 @@ module tex_sampler #(
     .fill_data     (fill_data),
     .fill_blocked      (fill_blocked),
     .fill_blocked_next (fill_blocked_next),
+    .offered_banks (offered_banks),
     .claim_banks   (claim_banks),
+    .beat_refused  (beat_refused),
     .fill_word     (fill_word),
     .write_data    (write_data)
   );
