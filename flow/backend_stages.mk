@@ -8,7 +8,7 @@ BACKEND_WORK      := build/backend
 BACKEND_RESULTS   := $(BACKEND_WORK)/results/asap7/tex_sampler/base
 BACKEND_REPORTS   := $(BACKEND_WORK)/reports/asap7/tex_sampler/base
 BACKEND_STAMPS    := $(BACKEND_WORK)/stamps
-BACKEND_NUM_CORES := 8
+BACKEND_NUM_CORES := 12
 
 # ------------------------------------------------------------------
 # Cell lists

@@ -9,7 +9,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 FLOW_CONFIG    := flow/config.mk
 FLOW_WORK      := build/flow
 FLOW_SDC       ?= constraints/flow.sdc
-FLOW_NUM_CORES := 8
+FLOW_NUM_CORES := 12
 FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/tex_sampler/base
 FLOW_STAMPS    := $(FLOW_WORK)/stamps
 
