@@ -20,7 +20,7 @@ module tex_fill_intake #(
 
   output logic [15:0]      offered_banks,
   output logic [15:0]      claim_banks,
-  output logic             beat_refused,
+  output logic             beat_may_wait,
   output logic [7:0]       fill_word,
   output logic [3:0][63:0] write_data
 );
@@ -33,7 +33,8 @@ module tex_fill_intake #(
   logic [3:0]   plain_row;
   logic [3:0]   swizzled_row;
   logic [3:0]   claim_row;
-  logic         beat_valid_next;
+  logic         beat_refused;
+  logic         beat_held;
   logic         ready_next;
   logic [255:0] beat_data;
   logic         beat_clock;
@@ -42,7 +43,8 @@ module tex_fill_intake #(
   assign accept = fill_valid & fill_ready;
   assign claim = beat_valid & ~fill_blocked;
   assign beat_refused = beat_valid & fill_blocked;
-  assign beat_valid_next = accept | beat_refused;
+  assign beat_held = accept | beat_refused;
+  assign beat_may_wait = beat_held & fill_blocked_next;
 
   // Handshake
   // Below 16 lanes a beat can be refused in any cycle with a quad in S2,
@@ -50,7 +52,7 @@ module tex_fill_intake #(
   if (TAP_LANES == 16) begin : g_ready_deferral
     assign ready_next = ~fill_blocked_next;
   end else begin : g_ready_beat
-    assign ready_next = ~(fill_blocked_next & beat_valid_next);
+    assign ready_next = ~beat_may_wait;
   end
 
   always_ff @(posedge clock) begin
@@ -67,7 +69,7 @@ module tex_fill_intake #(
   // no reset. It clears itself during reset because fill_ready is low and the
   // fill block is cleared, which lets a waiting beat claim.
   always_ff @(posedge clock) begin
-    beat_valid <= beat_valid_next;
+    beat_valid <= beat_held;
   end
 
   // Beat register

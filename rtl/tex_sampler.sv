@@ -88,7 +88,7 @@ module tex_sampler #(
 
   logic [15:0]                 offered_banks;
   logic [15:0]                 claim_banks;
-  logic                        beat_refused;
+  logic                        beat_may_wait;
   logic                        fill_waiting;
   logic [7:0]                  fill_word;
   logic [3:0][63:0]            write_data;
@@ -115,8 +115,10 @@ module tex_sampler #(
     .reset      (core_reset)
   );
 
-  // Quad intake stops for a refused beat below 16 lanes
-  assign fill_waiting = (TAP_LANES < 16) & beat_refused;
+  // Below 16 lanes a beat can wait behind quads accepted before it. No
+  // quad is accepted while a held beat may wait, so that every quad
+  // accepted after a beat arbitrates after its claim.
+  assign fill_waiting = (TAP_LANES < 16) & beat_may_wait;
 
   // S0 intake
   tex_intake u_intake (
@@ -223,7 +225,7 @@ module tex_sampler #(
     .fill_blocked_next (fill_blocked_next),
     .offered_banks (offered_banks),
     .claim_banks   (claim_banks),
-    .beat_refused  (beat_refused),
+    .beat_may_wait (beat_may_wait),
     .fill_word     (fill_word),
     .write_data    (write_data)
   );
