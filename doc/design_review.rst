@@ -116,8 +116,8 @@ Coxswain-TEX specification, section 14.
      - Pending mask, grant and merge stay per tap. Tap t rides lane
        t mod ``TAP_LANES``, the lower tap first, with an upper-tap bit to S6.
        The latency is derived again if fewer lanes are chosen.
-     - none while ``TAP_LANES`` is 16, the only value simulated. A change of
-       lane count is reviewed again.
+     - ``make bench-lanes`` (12 lanes, a clean stream with fill beats) and
+       case L1. A change of lane count is reviewed again.
    * - R11
      - Q1 with component 0 is followed by Q2 and Q3 with component 2. If S4 took
        the component from S1, it would apply Q3's component to Q1.

@@ -60,8 +60,14 @@ insertion delay of section 5. The port budgets count from the block's mean
 register arrival, and the timing models carry the tree's delay in their arcs.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and synchronised inside the
-block. ``ring_node_id`` is strapped at integration and must not change while
-either clock runs. ``scan_en`` is held at 0 in functional operation.
+block, and at power-up they may be applied in either order. ``ring_node_id`` is
+strapped at integration and must not change while either clock runs.
+``scan_en`` is held at 0 in functional operation.
+
+A core reset clears CONTROL, and the block refuses writes of CONTROL and
+COUNTER_CLEAR while the core is in reset. Software therefore writes CONTROL
+again after every core reset, once STATUS.write_pending reads 0 (Coxswain-TEX
+interface, section 6.1).
 
 4  Timing views
 ===============

@@ -13,8 +13,9 @@ stage sends quads from the west, and the filter takes the returned taps on the
 east. The cache-control neighbor fills the texel store from the north. The
 register ring and the scan ports enter from the south. This document defines
 every port and register of the block and the behavior seen at them, cycle by
-cycle. It describes the base revision with ``TAP_LANES`` = 16, the only value
-simulated. Section 8 gives what the ECO revision changes.
+cycle. It describes the base revision with ``TAP_LANES`` = 16 and gives the
+timing rules that change with fewer lanes. Section 8 gives what the ECO
+revision changes.
 
 1.2  Conventions
 ----------------
@@ -220,8 +221,8 @@ Which contents of a texel a read returns is given in section 3.6.
 ``ret_valid`` is 1 in exactly one cycle for each returned quad, so quads
 returned back to back give consecutive cycles. The filter has no ready signal
 and takes every quad. ``ret_data`` and ``ret_border`` change only in a cycle in
-which ``ret_valid`` is 1 and hold the last quad's values otherwise. Their value
-before the first return after a core reset is not specified.
+which ``ret_valid`` is 1 and hold the last quad's values otherwise, except
+during a core reset (section 6.1).
 
 3.4  Request handshake
 ----------------------
@@ -231,7 +232,8 @@ A, and all request fields are sampled at A. The intake holds the quads that are
 accepted and have not started arbitration, those with A <= n < F after edge n.
 ``req_ready`` is 1 during cycle n when the core is in reset neither during
 cycle n nor during cycle n-1 (section 6.1) and the intake holds fewer than two
-quads after edge n.
+quads after edge n. With ``TAP_LANES`` below 16 it is also 0 during every
+cycle in which ``fill_ready`` is 0 for a held beat (section 4.2).
 
 3.5  Quad timing
 ----------------
@@ -258,10 +260,10 @@ table and the next, each row gives the state in the cycle that follows the edge.
 
 .. table:: Table 9  Quads without conflicts
 
-   ====  ========  ===========  ======  ===========  ==========================
+   ====  ========  ===========  ======  ===========  ===========================
    Edge  Accepted  Starts       Output  req_ready    ret_valid
                    arbitration  loaded
-   ====  ========  ===========  ======  ===========  ==========================
+   ====  ========  ===========  ======  ===========  ===========================
    0     Q0                             1            0
    1     Q1        Q0                   1            0
    2     Q2        Q1                   1            0
@@ -270,7 +272,7 @@ table and the next, each row gives the state in the cycle that follows the edge.
    8                            Q1      1            1
    9                            Q2      1            1
    10                                   1            0
-   ====  ========  ===========  ======  ===========  ==========================
+   ====  ========  ===========  ======  ===========  ===========================
 
 Table 10 shows Q0 with one replay, followed by Q1 to Q4 without conflicts.
 ``req_valid`` is held at 1 until Q4 is accepted. The intake fills at edge 2, so
@@ -298,20 +300,29 @@ Q4 after 8.
    12                                                    1          Q4
    ====  ========  ===========  ===========  ==========  =========  =========
 
+With ``TAP_LANES`` below 16 every quad has at least one replay, because each
+tap t >= ``TAP_LANES`` waits for the second cycle behind tap t - ``TAP_LANES``
+(section 3.6). A quad without bank conflicts then returns after 9 cycles with
+nothing ahead. In a back-to-back stream of such quads one quad is accepted every
+second cycle and each waits two cycles in the intake, so each returns after 11
+cycles.
+
 3.6  Arbitration cycles
 -----------------------
 
 In each arbitration cycle n of a quad (F <= n <= L), these steps decide which
 taps are served:
 
-1. The eligible taps are all sixteen taps when n = F, and otherwise the taps
-   still pending.
+1. The pending taps are all sixteen taps when n = F, and otherwise the taps
+   left pending by cycle n-1. Every pending tap is eligible, except that with
+   ``TAP_LANES`` below 16 an upper tap t (t >= ``TAP_LANES``) is not eligible
+   while tap t - ``TAP_LANES`` is pending.
 2. The claimed banks are the four banks of the bank row of the fill beat that
    claims in cycle n (section 4.2), or none.
 3. For each bank that is not claimed and on which an eligible tap lies, the
    lowest-numbered such tap wins. Every eligible tap whose x[4:0] and y[4:0]
    equal the winner's is served in cycle n, the winner included.
-4. The eligible taps that are not served stay pending. When none stays
+4. The pending taps that are not served stay pending. When none stays
    pending, n is the last cycle L.
 5. When an eligible tap lies on a claimed bank, the quad is deferred from the
    end of cycle n until it leaves.
@@ -319,8 +330,9 @@ taps are served:
 The bank of a tap is given by the bank map in the Coxswain-TEX specification,
 section 3.2, with the current CONTROL.swizzle. A tap served in cycle n returns
 the texel as written by every fill beat that claimed in a cycle before n, and by
-no beat that claimed in cycle n or later. Without fills, L-F+1 equals the
-largest number of distinct texels that the quad's taps request from one bank.
+no beat that claimed in cycle n or later. With 16 lanes and without fills,
+L-F+1 equals the largest number of distinct texels that the quad's taps request
+from one bank.
 
 3.7  Taps that meet on one bank
 -------------------------------
@@ -363,28 +375,52 @@ CONTROL.swizzle in the cycle in which the beat claims.
 ------------------------------
 
 A beat is accepted at edge e when ``fill_valid`` and ``fill_ready`` are both 1
-at e, and all fill fields are sampled at e. These rules fix its timing:
+at e, and all fill fields are sampled at e. The fill intake holds one beat. In
+each cycle the beat in the intake either claims its four banks or is refused
+and waits. A beat that claims in cycle c is written into the banks at edge c+2,
+and a beat accepted at edge e that is not refused claims in cycle e. Beats land
+in acceptance order. ``fill_ready`` is 0 during cycle n when the core is in
+reset during cycle n or n-1, and otherwise follows the rules of the lane count.
 
-- The fill intake holds one beat. During cycle n the beat in the intake claims
-  its four banks when the fill block is 0 during cycle n. Otherwise it waits.
+With 16 lanes these rules apply:
+
+- The beat claims in cycle n when the fill block is 0 during cycle n.
 - The fill block counts quads that must leave arbitration before the next
   claim. When a quad is deferred in cycle n (section 3.6, step 5), the block
   after edge n+1 is 1 plus the number of quads in the intake after that edge,
   which are the deferred quad and every quad accepted up to edge n+1. At the
   end of each other cycle it falls by one if a quad leaves arbitration and is
   not yet 0.
-- ``fill_ready`` is 1 during cycle n when the core is in reset neither during
-  cycle n nor during cycle n-1 and the fill block is 0 during cycle n.
-- A beat that claims in cycle c is written into the banks at edge c+2. A beat
-  accepted at edge e that does not wait claims in cycle e.
+- ``fill_ready`` is 1 during cycle n when the fill block is 0 during cycle n.
 
-At most one beat ever waits. It claims in the cycle after the last of the
-counted quads leaves arbitration. No quad can therefore be deferred twice, and
-no quad waits behind the deferral of an earlier quad and is deferred itself. A
-quad without bank conflicts is delayed by fills by at most one cycle in all, so
-it returns within 9 cycles of acceptance also under a continuous stream of
-beats when nothing ahead of it replays. Beats land in acceptance order, and
-without a block the port takes one beat per cycle.
+A waiting beat claims in the cycle after the last of the counted quads leaves
+arbitration. No quad can therefore be deferred twice, and no quad waits behind
+the deferral of an earlier quad and is deferred itself. A quad without bank
+conflicts is delayed by fills by at most one cycle in all, so it returns within
+9 cycles of acceptance also under a continuous stream of beats when no quad
+ahead of it has a bank conflict. Without a block the port takes one beat per
+cycle.
+
+With ``TAP_LANES`` below 16 the fill block is not used, and these rules apply
+instead:
+
+- The beat claims in cycle n unless an eligible tap lies on one of its four
+  banks. In the first cycle of a quad, while an upper tap waits behind its
+  lower tap, the eligible taps 16 - ``TAP_LANES`` to ``TAP_LANES`` - 1, whose
+  lanes carry one tap only, do not stop the claim. Such a tap on a claimed bank
+  replays in the second cycle beside the upper taps, and the quad is deferred
+  (section 3.6, step 5).
+- ``fill_ready`` is 0 during cycle n when the intake holds a beat during cycle
+  n and a quad arbitrates in cycle n, and 1 otherwise. While quads arbitrate,
+  the port therefore takes a beat at most every second cycle.
+- ``req_ready`` is 0 in the same cycles (section 3.4). Every quad accepted
+  after the beat's edge therefore arbitrates after its claim, and the quads
+  ahead drain, so the beat claims at the latest in the first cycle in which no
+  quad arbitrates.
+
+A beat therefore never lengthens a quad without bank conflicts, and such a quad
+returns within 11 cycles of acceptance under any stream of beats when no quad
+ahead of it has a bank conflict.
 
 4.3  Fills that meet reads
 --------------------------
@@ -412,9 +448,12 @@ texel.
    a beat and a quad accepted at the     The quad returns either the texels before the beat or the
    same edge                             beat's texels, the same for all four. It returns the old
                                          ones only when a deferral in the cycle before that edge
-                                         set the fill block.
-   a beat accepted after a quad          Whether the quad returns the beat's texels is free, tap by
-                                         tap. The refill rule keeps such beats off the quad's slot.
+                                         set the fill block. Below 16 lanes each tap returns the
+                                         beat's texel exactly when it is served after the beat's
+                                         claim cycle (section 3.6).
+   a beat accepted after a quad          Each tap returns the beat's texel exactly when it is
+                                         served after the beat's claim cycle (section 3.6). The
+                                         refill rule keeps such beats off the quad's slot.
    two beats to one word                 They land in acceptance order. A quad returns the latest
                                          beat accepted before its own acceptance edge, or a later
                                          one.
@@ -464,8 +503,9 @@ already 1 in the cycle between them. No quad naming slot s may be
 accepted at or before the edge at which the refill's last beat is accepted.
 Under this rule a quad of slot s returns the old texels when it was accepted
 before the refill started, and the new texels when it was accepted after the
-last beat's edge. When the rule is broken, the data returned for slot s is not
-specified. Other slots are not affected.
+last beat's edge. When the rule is broken, each tap still returns the texel that
+section 3.6 gives, so one quad can mix old and new texels. Other slots are not
+affected.
 
 5  Register ring
 ================
@@ -512,7 +552,8 @@ register is 32 bits, and bits not listed read 0.
                                                                 core reset only. Reads return the snapshot.
    0x02         COUNTER_CLEAR       WO      0x00000000          any write clears all five counters, reads 0
    0x03         STATUS              RO      bit 0 as the core,  [0] core_in_reset, [1] write_pending
-                                            bit 1 0 (6.2)
+                                            bit 1 0 (6.2) or 1
+                                            (6.1)
    0x04         QUADS               RO      0x00000000          [31:0] quads accepted
    0x05         REPLAYS             RO      0x00000000          [31:0] arbitration cycles after a quad's first
    0x06         MERGED              RO      0x00000000          [31:0] taps served by merge
@@ -526,12 +567,13 @@ reset. Their reads return the ring-side snapshot (section 5.5), which the ring
 reset clears. STATUS is read directly on the ring side. Its bit 0 is the core's
 in-reset state passed through a two-flop synchronizer, so it follows the core
 two to three ring cycles late. Its bit 1 is 1 while a write is pending
-(section 5.3).
+(section 5.3) and while the core is in reset (section 6.1).
 
 5.3  Writes of CONTROL and COUNTER_CLEAR
 ----------------------------------------
 
 A posted write is carried to the core, applied there once, and acknowledged.
+A core reset withdraws a write that the core has not yet applied (section 6.1).
 A write of CONTROL sets swizzle and counter_enable from ``ring_in_data[1:0]``
 and ignores the other bits. A write of COUNTER_CLEAR clears all five counters
 whatever its data.
@@ -542,8 +584,10 @@ write_pending = 1, and from w+6 on they return 0 until the next write is
 posted. A write of CONTROL or COUNTER_CLEAR sampled at w+1 to w+5 is therefore
 refused, and one sampled at w+6 is posted. These figures are exact at the
 block's two clock periods (0.941 ns and 5 ns) while neither domain is reset.
-When a read served after the posting edge returns write_pending = 0, the write
-has been applied in the core, unless a reset came in between.
+The block needs a ring period longer than three core periods, and at other
+periods these figures are not exact. When a read served after the posting edge
+returns write_pending = 0, the write has been applied in the core, unless a
+reset came in between.
 
 The core edge at which a write takes effect is free within its pending time.
 Software changes swizzle only while no slot is resident and no quad or beat is
@@ -575,7 +619,7 @@ while CONTROL.counter_enable is 1. Table 17 gives what each counter adds.
    ==================  ===========================================================================
    Counter             Adds
    ==================  ===========================================================================
-   QUADS               1 for every quad accepted
+   QUADS               1 for every quad accepted, counted in the cycle before its acceptance edge
    REPLAYS             1 for every arbitration cycle after a quad's first (F < n <= L)
    MERGED              in every arbitration cycle, the taps served minus the banks that served a
                        read
@@ -664,7 +708,8 @@ sampled 0 at 16 edges or more, m to n-1 (section 6.3).
 - A quad whose ``ret_valid`` falls in cycle m+1 or earlier is returned
   normally. Every other quad accepted at or before edge m+1 is dropped and
   never returned. ``ret_valid`` is 0 from cycle m+2 until a quad accepted after
-  the reset returns. ``ret_data`` and ``ret_border`` keep their values.
+  the reset returns. ``ret_data`` and ``ret_border`` may change from cycle m+2
+  on and are not specified until a quad accepted after the reset returns.
 - ``fill_slot_busy`` is 0 from cycle m+2 until a quad is accepted after the
   reset.
 - A beat accepted at edge m+1 or earlier lands, also when it was waiting, and
@@ -675,18 +720,16 @@ sampled 0 at 16 edges or more, m to n-1 (section 6.3).
   are stopped and cleared.
 - The ring keeps serving. STATUS.core_in_reset shows the reset, and the snapshot
   behaves as section 5.5 gives.
-- A write posted while the core is in reset stays pending, and so does a write
-  that the core has not yet applied when the reset starts. The core applies it
-  at the first edge after the reset at which its synchronized request is seen.
-  For a request raised at least two ``clk`` cycles before edge n+1 this is edge
-  n+2, one edge before the first transfer can be accepted, so no beat or quad
-  accepted after the reset meets the reset swizzle.
-- A CONTROL write that the core has already applied when the reset starts is
-  lost, because the reset clears CONTROL, and STATUS.write_pending may still
-  read 1 after the reset. The write is applied once more only if the reset
-  clears the core's acknowledge before the ring has sampled it. Which of the two
-  happens depends on the phase of the clocks and is free. Software therefore
-  writes CONTROL again after every core reset.
+- A write of CONTROL or COUNTER_CLEAR that the core has not applied by edge
+  m+1 is withdrawn and never applied. STATUS.write_pending reads 1 from a few
+  ring cycles after edge m, once the core's acknowledge has passed the ring's
+  synchronizer. Writes of CONTROL and COUNTER_CLEAR are refused while it reads
+  1, and the ring master sends them again. Reads of STATUS served from the
+  sixth ring edge after edge n+2 on return write_pending = 0 until the next
+  write is posted.
+- A CONTROL write that the core applied at edge m+1 or earlier is lost, because
+  the reset clears CONTROL. Software therefore writes CONTROL again after every
+  core reset, once STATUS.write_pending reads 0 as the bullet above gives.
 
 Table 19 shows a reset with ``rst_n`` sampled 0 at edges 10 to 25, the
 shortest allowed (m = 10, n = 26). A quad accepted at edge 29, the first
@@ -723,9 +766,8 @@ m+2 to n+1.
   reset (section 5.5).
 - A write posted before the reset may be applied or withdrawn, which is free. It
   is never applied twice.
-- STATUS.write_pending is 0 after the reset, except that it may be 1 in the
-  first ring cycles after it while the core closes a handshake from before the
-  reset. A write is refused while it is 1. Whether this happens is free.
+- Reads of STATUS served from edge n+2 on return write_pending = 0 until the
+  next write is posted.
 - The core is not affected. CONTROL and the counters keep their values and the
   counters keep counting. Quads and beats flow as usual.
 
@@ -774,9 +816,10 @@ accepts no transfer and serves no message.
 At power-up every register is unknown, and each reset must be applied for its
 minimum width (section 6.3). From cycle m+1 of the first core reset
 ``req_ready`` and ``fill_ready`` are 0, and from cycle m+2 ``ret_valid`` and
-``fill_slot_busy`` are 0. ``ret_data`` and ``ret_border`` stay unknown until the
-first return. ``ring_out_*`` follow ``ring_in_*`` one ring edge later whether or
-not the node is in reset.
+``fill_slot_busy`` are 0. ``ring_out_*`` follow ``ring_in_*`` one ring edge
+later whether or not the node is in reset. Whatever the order of the two
+resets, no CONTROL value or counter clear reaches the core that no ring write
+posted.
 
 7  Scan ports
 =============

@@ -34,8 +34,9 @@ fewer.
 The base revision issues border taps to the banks like any other tap. A later
 functional ECO removes those reads (section 13).
 
-The RTL of the base revision is frozen at commit e0328d6, the last change
-being the fill block of section 6. A later change to ``rtl/`` needs a reason
+The RTL of the base revision is frozen at commit 2986e38, the last changes
+being the fill claims below 16 lanes (section 4.5) and the write acknowledge
+held through a core reset (section 7). A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, given in its commit message.
 
 2  Interfaces
@@ -180,11 +181,12 @@ block (section 12.2).
 The filter samples ``ret_valid`` at edge 8, so a quad without conflicts returns
 8 cycles after it is accepted. The shader scoreboard assumes at most 11 cycles
 from an accepted quad to its return when nothing conflicts, which leaves a
-reserve of 3 cycles. A fill can delay a quad without conflicts by one cycle
-(section 6), and 2 cycles are still left then. The reserve belongs to physical
-design. It may pay for an added register stage on a long path, such as the
-return crossbar, but only together with the same change in the reference
-model, because the filter and the model fix the timing cycle for cycle.
+reserve of 3 cycles. Only with 16 lanes can a fill delay a quad without
+conflicts, by one cycle at most (section 6), which leaves 2 cycles of the
+reserve. The reserve belongs to physical design. It may pay for an added
+register stage on a long path, such as the return crossbar, but only together
+with the same change in the reference model, because the filter and the model
+fix the timing cycle for cycle.
 
 A quad also waits while quads ahead of it replay, and it adds its own replay
 and fill-deferral cycles. The exact rule is given in the Coxswain-TEX
@@ -247,10 +249,26 @@ With ``TAP_LANES`` below 16 the pending mask, grant and merge stay per tap.
 Tap t rides lane t mod ``TAP_LANES``, a lane carries its lower tap first, and
 one upper-tap bit per lane travels to S6. A quad without conflicts then takes
 two arbitration cycles, so the clean latency grows to 9 cycles and a clean
-stream runs at one quad every two cycles. A sustained stream at 12 lanes uses
-the whole 11-cycle budget. The throughput target of section 15 holds only at 16
-lanes. Only 16 lanes are simulated, and a change of lane count needs the
-latency derived again and a new review.
+stream runs at one quad every two cycles. In such a stream each quad also waits
+two cycles in the intake and returns after 11 cycles, which spends the whole
+reserve of section 4.2. At these lane counts a fill beat must therefore never
+lengthen a quad without bank conflicts.
+
+The fill block of section 6 is not used below 16 lanes. A beat claims only when
+no eligible tap lies on its bank row. In a quad's first cycle, while an upper
+tap waits for its lane, the beat may also take the banks of lower taps on lanes
+that carry one tap only, and those taps replay in the second cycle beside the
+upper taps. Otherwise the beat is refused and waits. ``fill_ready`` and
+``req_ready`` are registered and are both low in every cycle in which a beat is
+held and S2 holds a quad. No quad accepted after a beat can then arbitrate
+before the beat's claim, S2 drains and the beat lands within a few cycles.
+While quads are in S2 the port takes a beat at most every second cycle. A quad
+without bank conflicts thus returns within 11 cycles under any stream of beats
+when no quad ahead of it has a bank conflict.
+
+The throughput target of section 15 holds only at 16 lanes. The testbench also
+runs a clean stream with fill beats at 12 lanes (``make bench-lanes``). A change
+of lane count needs a new review.
 
 5  Arbitration
 ==============
@@ -348,7 +366,8 @@ last counted quad leaves. Two properties follow:
 - A quad is deferred at most once, and a quad that has waited behind a
   deferral is not deferred itself. A quad without bank conflicts is therefore
   delayed by fills by one cycle at most and returns within 9 cycles when no
-  quad ahead of it replays, also under a continuous stream of fills.
+  quad ahead of it has a bank conflict, also under a continuous stream of
+  fills.
 - A quad accepted after the acceptance edge of a beat reads that beat's data,
   or that of a later beat to the same texel. Every read it makes of the beat's
   banks is granted after the beat's claim cycle. A quad accepted at the same
@@ -360,7 +379,8 @@ in a stream be deferred in turn. Every quad then took two cycles in S2, and a
 quad accepted behind two others waited for their deferrals as well as its own,
 which gave 11 cycles of latency without a single bank conflict. Counting the
 queued quads into the block keeps the delay at one cycle. It costs fill
-bandwidth only while quads and beats compete for the same banks.
+bandwidth only while quads and beats compete for the same banks. Below 16
+lanes a beat claims as section 4.5 gives.
 
 The intake holds one beat rather than two. With two entries, two beats could
 wait behind a deferred quad. The first then claimed in the next quad's first
@@ -408,11 +428,17 @@ CONTROL and the counters belong to the core domain, where they are used and
 counted. A ring write of CONTROL or COUNTER_CLEAR is posted into a ring-side
 holding register and carried to the core by a four-phase request and
 acknowledge handshake through two-flop synchronizers. The core applies the
-write once and then acknowledges it, its acknowledge following its
-synchronized request. A reset on either side can only withdraw a request and
-never raise one, so neither reset can change CONTROL through the handshake. A
-write that arrives while an earlier one is still pending is not marked done,
-and the ring master sends it again.
+write when it sees the synchronized request high with its acknowledge low, and
+its acknowledge then follows the synchronized request. A core reset holds the
+acknowledge high, and it falls only once the core sees the request low, so a
+request raised before the core reset ends is withdrawn unapplied. This is
+needed at power-up, where a request left by the ring side's power-up state
+cannot be told from a posted write. The high acknowledge also keeps
+STATUS.write_pending at 1 during a core reset, so the ring refuses writes then.
+A reset on either side can only withdraw a request and never raise one, so
+neither reset can change CONTROL through the handshake. A write that arrives
+while an earlier one is still pending is not marked done, and the ring master
+sends it again.
 
 The holding register has no reset, and its clock gate stays closed during a
 ring reset, because the core may be reading it when a ring reset arrives. A
@@ -464,8 +490,8 @@ each reset clears and what it keeps.
    ======  =======================================================  =====================================================
    Clears  intake, S2 with pending mask and fill block, served       write request, snapshot request, snapshot copy
            lanes, valid bits and markers from S2 to S7,
-           ``ret_valid``, ``fill_slot_busy``, CONTROL, counters,
-           core side of the write handshake
+           ``ret_valid``, ``fill_slot_busy``, CONTROL, counters
+   Sets    write acknowledge                                        nothing
    Keeps   beat in the fill intake, write enables of the bank       message stage, holding register, request
            request registers, SRAM contents, snapshot handshake     histories, CONTROL, counters, all core traffic
            and core snapshot register, data registers
@@ -476,15 +502,12 @@ are addressed with the reset CONTROL afterwards. The cache-control neighbor
 shares the core reset and treats every slot as empty after it. The ring keeps
 serving during a core reset, and STATUS shows it.
 
-A write that the core has not applied when a core reset starts is applied when
-the reset ends, because the reset clears the core's acknowledge while the ring
-keeps its request raised. A CONTROL write that the core has already applied is
-lost, since the reset clears CONTROL, although STATUS may still show the write
-pending. Only when the reset clears the acknowledge before the ring has sampled
-it does the request stay raised, and the core then applies the write again when
-the reset ends. Which case occurs depends on the phase of the two clocks, so
-software writes CONTROL again after every core reset (Coxswain-TEX design
-review, section 1, finding P4).
+A core reset withdraws a write that the core has not yet applied, and a
+CONTROL write that the core has already applied is lost, since the reset clears
+CONTROL. Writes of CONTROL and COUNTER_CLEAR are refused while the core is in
+reset. Software therefore writes CONTROL again after every core reset, once
+STATUS.write_pending reads 0 (Coxswain-TEX design review, section 1,
+finding P4).
 
 A ring reset alone leaves the core untouched. Messages keep passing, unserved,
 while the node is in reset, and snapshots resume when it ends.
@@ -665,14 +688,18 @@ moves drivers of data pins over 280 ps to a faster threshold. Each
 extraction runs in a session of its own, since extraction drops the
 router's patches from the database it is run on.
 
-A repair step between routing and the trim clones the driver of every
-clock net whose sinks see an edge slower than 55 ps, because sign-off holds
-clock pins to 60 ps, resizes and buffers data nets over 280 ps on the
-extracted wires, and buffers scan inputs that the chain stitching reached
-after the ports were buffered. It is off by default (``BACKEND_ROUTE_ECO``),
-because in both runs that used it the router stopped on a scan flop's SE pin
-without an access point. The port registers
-are balanced to the mean arrival, because the port budgets count from it.
+A repair step between routing and the trim works on the extracted wires. It
+steps each fanout buffer whose loads see more than 280 ps of slew up one size
+at a time until none does, runs the design repair, and repairs hold with a
+10 ps margin on top of the 20 ps of extra hold uncertainty that the SRAM clock
+pins carry during repair. Only new and resized cells may move. Every net is
+then routed again, because on a routed database the router stopped on pins that
+no change had touched. The step clones no clock drivers and buffers no scan
+inputs, since the clock tree step splits the slow clock leaves and the chain
+stitching buffers the scan inputs. The flow runs it by default, and
+``BACKEND_ROUTE_ECO`` = 0 passes the routed design to the trim unchanged. The
+port registers are balanced to the mean arrival, because the port budgets count
+from it.
 
 The ring tree has 230 flops behind two clock gates at 5 ns and needs no budget
 of its own beyond its port budgets.
@@ -990,16 +1017,16 @@ ideal clocks, on the netlist of the flow's own synthesis.
 
 .. table:: Table 17  Worst paths after placement at SS, ideal clocks
 
-   ============================================================================  ==========
+   ============================================================================  ===========
    Path                                                                          Slack (ps)
-   ============================================================================  ==========
+   ============================================================================  ===========
    S1 address (intake head, 17-bit add, address mode, bank code, pair compare)   6.6
    MERGED count event into its event register                                    about 12
    ``fill_slot_busy`` register                                                   67
    bank request register, word                                                   70
    arbitration loop                                                              133
    clock-gate enables, the leave signal among them                               184 or more
-   ============================================================================  ==========
+   ============================================================================  ===========
 
 The address stage has the least margin, as planned. It stays in the west
 region, where the skew between launch and capture is expected well below the
