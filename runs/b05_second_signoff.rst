@@ -28,21 +28,21 @@ The flow's figures (mean of early and late arrival, SRAM pins included):
 
 .. table:: Table 1  R02 against R01
 
-   ================================  ========  ========
-   Figure                            R01       R02
-   ================================  ========  ========
-   Insertion after the tree (ps)     316.6     313.7
-   Skew after the tree, SS (ps)      72.9      60.6
-   Skew after the tree, FF (ps)      67.1      69.8
-   Skew at global route, SS (ps)     98.7      93.8
-   Overflow at global route          0         0
-   Router violations at the end      0         0
-   Setup, extracted, SS (ps)         +11.9     +3.6
-   Hold, extracted, FF (ps)          +0.3      +1.5
-   Insertion, extracted, SS (ps)     297.7     311.9
-   Skew, extracted, SS / FF (ps)     69.9 / 64.7   78.4 / 57.3
-   Cells                             48,819    48,755
-   ================================  ========  ========
+   ================================  ===========  ===========
+   Figure                            R01          R02
+   ================================  ===========  ===========
+   Insertion after the tree (ps)     316.6        313.7
+   Skew after the tree, SS (ps)      72.9         60.6
+   Skew after the tree, FF (ps)      67.1         69.8
+   Skew at global route, SS (ps)     98.7         93.8
+   Overflow at global route          0            0
+   Router violations at the end      0            0
+   Setup, extracted, SS (ps)         +11.9        +3.6
+   Hold, extracted, FF (ps)          +0.3         +1.5
+   Insertion, extracted, SS (ps)     297.7        311.9
+   Skew, extracted, SS / FF (ps)     69.9 / 64.7  78.4 / 57.3
+   Cells                             48,819       48,755
+   ================================  ===========  ===========
 
 The detailed router went from 16,126 violations after its first pass to
 0 in 55 minutes.

@@ -44,20 +44,20 @@ after its first pass to 0 in 58 minutes.
 
 .. table:: Table 1  R03 against R02, the flow's own figures
 
-   ================================  ========  ========
-   Figure                            R02       R03
-   ================================  ========  ========
-   Setup after the tree, SS (ps)     +5.4      +6.3
-   Hold after the tree, FF (ps)      +9.4      -2.3
-   Skew after the tree, SS (ps)      60.6      61.2
-   Skew after the tree, FF (ps)      69.8      42.0
-   Setup at global route, SS (ps)    +5.1      -9.9
-   Overflow at global route          0         0
-   Setup, extracted, SS (ps)         +3.6      +16.5
-   Hold, extracted, FF (ps)          +1.5      -4.6
-   Skew, extracted, SS / FF (ps)     78.4 / 57.3   65.8 / 46.4
-   Cells                             48,755    48,804
-   ================================  ========  ========
+   ================================  ===========  ===========
+   Figure                            R02          R03
+   ================================  ===========  ===========
+   Setup after the tree, SS (ps)     +5.4         +6.3
+   Hold after the tree, FF (ps)      +9.4         -2.3
+   Skew after the tree, SS (ps)      60.6         61.2
+   Skew after the tree, FF (ps)      69.8         42.0
+   Setup at global route, SS (ps)    +5.1         -9.9
+   Overflow at global route          0            0
+   Setup, extracted, SS (ps)         +3.6         +16.5
+   Hold, extracted, FF (ps)          +1.5         -4.6
+   Skew, extracted, SS / FF (ps)     78.4 / 57.3  65.8 / 46.4
+   Cells                             48,755       48,804
+   ================================  ===========  ===========
 
 4  Sign-off run S04 on R03
 ==========================
@@ -171,14 +171,14 @@ Insertion and skew are those of R03, since the two databases are the same.
 
 .. table:: Table 2  Sign-off misses before and after the fixes of commit 3f389c5
 
-   ============================  ================  ================
-   Check                         S03 on R02        S04 on R03
-   ============================  ================  ================
-   Clock pin slew, TT            65.8 ps, 11 pins  51.6 ps, passes
-   Data slew, SS                 349.7 ps, 40 pins 335.7 ps, 40 pins
-   Hold, FF                      +1.5 ps           -4.6 ps, 8 pins
-   Setup, SS                     +3.6 ps           +16.5 ps
-   ============================  ================  ================
+   ============================  =================  =================
+   Check                         S03 on R02         S04 on R03
+   ============================  =================  =================
+   Clock pin slew, TT            65.8 ps, 11 pins   51.6 ps, passes
+   Data slew, SS                 349.7 ps, 40 pins  335.7 ps, 40 pins
+   Hold, FF                      +1.5 ps            -4.6 ps, 8 pins
+   Setup, SS                     +3.6 ps            +16.5 ps
+   ============================  =================  =================
 
 The clock fixes closed the clock check. Hold and data slew remain open, and
 the routed repair cannot mend them while the router stops on pins without an
