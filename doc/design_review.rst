@@ -192,9 +192,7 @@ Coxswain-TEX specification, section 14.
      - None in the block. This is the stated behavior, and software writes
        CONTROL again after every core reset (Coxswain-TEX interface,
        section 6.1).
-     - model ``tex_messages`` (run messages_pending finds this case when a
-       write shown pending must be applied after the reset),
-       ``+test=core_reset``
+     - ``+test=core_reset``
    * - P5
      - The plan fed the ready registers from the first stage of the reset
        synchronizer, so that the ready outputs fall a cycle early. That stage
@@ -283,12 +281,64 @@ and run on the design as built. Table 2 gives the result.
        the reset would apply the write a few cycles after the reset, after
        fills had restarted under the reset swizzle.
      - Medium
-     - Already handled. The request synchroniser has no reset, so a request
-       still raised is applied in the first cycle after the reset, one cycle
-       before either ready output can rise.
+     - The core's acknowledge is held high through a core reset, so a
+       request still raised when the reset ends is withdrawn unapplied and
+       never meets the reset swizzle (case L2).
      - ``+test=core_reset``
 
-3  Points left unchanged
+3  Cases found after sign-off
+=============================
+
+Three further cases came up after both revisions had been signed off, two
+from worked examples against the specification and one from reading the RTL
+of the first fix. Table 3 gives them.
+
+.. list-table:: Table 3  Cases found after sign-off
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - ``TAP_LANES`` = 12, a clean stream of quads whose sixteen taps lie on
+       sixteen banks, accepted every second edge. A beat whose bank row holds
+       two of quad Q's upper taps claims in Q's second cycle. Q needs a third
+       cycle and returns after 12 cycles, since in such a stream each quad
+       already spends the whole reserve.
+     - Medium
+     - Below 16 lanes a beat never lengthens a quad without bank conflicts.
+       It claims only banks that no eligible tap names, or in a quad's first
+       cycle the banks of lower taps on unshared lanes, which replay beside
+       the upper taps. The fill block of 16 lanes is not used there.
+     - ``make bench-lanes``
+   * - L2
+     - Power-up with ``rst_n`` low from the first edge and ``ring_rst_n``
+       high. The ring side starts with its write request raised and 2'b10 in
+       the holding register. The core applies it when its reset ends, so
+       CONTROL reads 2 and the counters count although nothing was written.
+     - High
+     - The core's write acknowledge is held high through every core reset
+       and falls only once the request is seen low, so a request raised
+       before the reset ends is withdrawn unapplied. The ring refuses writes
+       while the core is in reset.
+     - ``+test=power_up``, ``+test=core_reset``, model ``tex_messages``,
+       four-state reset check with the resets released apart
+   * - L3
+     - The first fix of L1 stopped the quad intake only for a refused beat.
+       Quad P arbitrates in cycles e and e+1 with taps on the bank row of
+       beat B, the last beat of a refill of slot s, accepted at edge e. B is
+       refused in both cycles, quad Q of slot s is accepted at edge e+1, and
+       its tap on B's word refuses B again and reads the old texel.
+     - High
+     - ``req_ready`` falls together with ``fill_ready`` in every cycle in
+       which a beat is held and S2 holds a quad, so every quad accepted after
+       a beat arbitrates after its claim.
+     - ``make bench-lanes``
+
+4  Points left unchanged
 ========================
 
 Two points were raised and left as the requirements give them:

@@ -1139,9 +1139,9 @@ goals of at most 200 cells added and none moved.
 
 Two Murphi models in ``model/murphi`` check the protocols of the block that
 simulation reaches only by chance. ``make model`` translates each run with
-rumur, compiles it (``-O2 -mcx16``) and explores the whole state space. The
-runs take about four minutes together and are run by hand, outside the
-continuous integration, which runs the testbench only. A run that must pass
+rumur, compiles it (``-O3 -mcx16``) and explores the whole state space. The
+runs take about five minutes together on two threads and are run by hand,
+outside the continuous integration, which runs the testbench only. A run that must pass
 uses four threads and fails on any error. A run that must find a
 counterexample fails unless the model stops on the assertion named for it.
 Those runs use one thread, so that the trace is the shortest one and the same
@@ -1161,7 +1161,11 @@ every time.
   has 2 slots, 3 quads in flight and one fill beat. The ring side has the ring
   master and the write and snapshot handshakes. The two sides share only the
   core reset, so each run checks one side under every sequence of core resets.
-  The model leaves out the cycle timing of S0 to S7, the counters and their
+  A power-up start puts the core in reset while the ring side is out of reset
+  with every value of its write request, request history, synchronizers and
+  holding register, and the ring reset may follow after the core reset has
+  ended. It checks that the core never applies a write that no ring write
+  posted. The model leaves out the cycle timing of S0 to S7, the counters and their
   snapshot values (COUNTER_CLEAR stays a write target), the ID register,
   swizzle's effect on addressing and the age of the snapshot copy.
 
@@ -1206,7 +1210,8 @@ description left a choice open or a property had to be made precise.
 14.3  Results
 -------------
 
-Table 20 gives the runs of ``make model``. The runs that must fail
+Table 20 gives the runs of ``make model`` on two threads (``MODEL_THREADS=2``).
+The runs that must fail
 keep one rule of the block at an older or weaker form, and each must stop on a
 counterexample.
 
@@ -1215,17 +1220,18 @@ counterexample.
    ====================  ===================================================  =========  ======  ==============================
    Run                   Settings                                             States     Time    Result
    ====================  ===================================================  =========  ======  ==============================
-   messages_pixel        pixel side, defaults                                 15,192     2 s     no error
-   messages_ring         ring side, core reset of at least 10 ``clk`` edges   1,630,361  11 s    no error
-   pipeline_contract     defaults                                             4,924,524  165 s   no error
-   pipeline_plan         two-entry fill intake, no core reset, no quad of a   447,434    29 s    counterexample, as required
+   messages_pixel        pixel side, defaults                                 15,236     3 s     no error
+   messages_ring         ring side, core reset of at least 10 ``clk`` edges   3,889,650  52 s    no error
+   pipeline_contract     defaults                                             4,924,524  233 s   no error
+   pipeline_plan         two-entry fill intake, no core reset, no quad of a   447,434    21 s    counterexample, as required
                          beat's slot at the beat's own edge
-   pipeline_flag         fill block of the deferred quad alone                143,424    9 s     counterexample, as required
-   messages_refill       refill rule off                                      1,116      < 1 s   counterexample, as required
+   pipeline_flag         fill block of the deferred quad alone                143,424    6 s     counterexample, as required
+   messages_refill       refill rule off                                      1,160      < 1 s   counterexample, as required
    messages_toggle       two-phase (toggle) write handshake                   5,152      < 1 s   counterexample, as required
-   messages_short_reset  core reset of any width                              514,055    3 s     counterexample, as required
-   messages_pending      a write that STATUS shows pending across a core      86,960     < 1 s   counterexample, as required
-                         reset must be applied after it
+   messages_short_reset  core reset of any width                              878,547    9 s     counterexample, as required
+   messages_pending      acknowledge cleared by a core reset, no power-up     5,084      < 1 s   counterexample, as required
+                         start
+   messages_power_up     acknowledge cleared by a core reset                  21,939     < 1 s   counterexample, as required
    ====================  ===================================================  =========  ======  ==============================
 
 Table 21 gives each counterexample and the rule of the block that
@@ -1259,9 +1265,12 @@ show.
                          acknowledges a snapshot request, the reset clears the acknowledge, and  finding P3)
                          the core captures again while the ring acts on the stale acknowledge.
                          Each ring copy then answers the previous capture.
-   messages_pending      The core applies a CONTROL write, and a core reset follows. CONTROL     stated behavior, software rewrites
-                         resets and the write is lost, although STATUS may still show it         CONTROL after a core reset
-                         pending.                                                                (section 8, finding P4)
+   messages_pending      A CONTROL write is posted while the core is in reset. The reset has     acknowledge held high through a core
+                         cleared the acknowledge, so the core applies the write when the reset   reset (section 7, cases S5 and L2)
+                         ends.
+   messages_power_up     The ring side starts out of reset with its write request raised. The    acknowledge held high through a core
+                         core leaves its reset two edges later and applies the write, which no   reset (section 7, case L2)
+                         ring write posted.
    messages_refill       A beat for slot 0 is accepted while a quad naming slot 0 waits in the   refill rule with ``fill_slot_busy``
                          intake. The beat lands before the quad reads, so the quad returns data  (section 6, finding R7)
                          newer than its acceptance.
@@ -1270,7 +1279,7 @@ show.
    ====================  ======================================================================  ======================================
 
 The findings and cases are those of the Coxswain-TEX design review, sections 1
-and 2.
+to 3.
 
 15  Targets
 ===========

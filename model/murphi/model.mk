@@ -6,7 +6,7 @@ MODEL_DIR      := model/murphi
 MODEL_OUT      := build/model
 MODEL_RUMUR    := rumur
 MODEL_CC       := cc
-MODEL_CFLAGS   := -O2 -mcx16
+MODEL_CFLAGS   := -O3 -mcx16
 MODEL_LDLIBS   := -lpthread
 MODEL_THREADS  := 4
 MODEL_TIMEOUT  := 600
@@ -24,21 +24,24 @@ MODEL_SET_pipeline_contract :=
 
 # Known-bad runs must stop on the named assertion. They run on one thread so
 # that the trace is the shortest one and the same every time.
-MODEL_FAIL := pipeline_plan pipeline_flag messages_refill messages_toggle messages_short_reset messages_pending
+MODEL_FAIL := pipeline_plan pipeline_flag messages_refill messages_toggle messages_short_reset \
+              messages_pending messages_power_up
 
 MODEL_SET_pipeline_plan        := FILL_DEPTH=2 CORE_RESET=false SAME_EDGE=false
 MODEL_SET_pipeline_flag        := BLOCK_QUEUED=false
 MODEL_SET_messages_refill      := REFILL_RULE=0
-MODEL_SET_messages_toggle      := PIXEL_SIDE=0 RING_SIDE=1 CORE_RESET_EDGES=10 WRITE_PHASES=2
+MODEL_SET_messages_toggle      := PIXEL_SIDE=0 RING_SIDE=1 CORE_RESET_EDGES=10 WRITE_PHASES=2 RING_FIRST=false
 MODEL_SET_messages_short_reset := PIXEL_SIDE=0 RING_SIDE=1
-MODEL_SET_messages_pending     := PIXEL_SIDE=0 RING_SIDE=1 CORE_RESET_EDGES=10 STRICT_PENDING=true
+MODEL_SET_messages_pending     := PIXEL_SIDE=0 RING_SIDE=1 CORE_RESET_EDGES=10 ACK_RESET=0 RING_FIRST=false
+MODEL_SET_messages_power_up    := PIXEL_SIDE=0 RING_SIDE=1 CORE_RESET_EDGES=10 ACK_RESET=0
 
 MODEL_EXPECT_pipeline_plan        := tap reads data older than its quad's acceptance
 MODEL_EXPECT_pipeline_flag        := quad without bank conflicts delayed by fills for more than one cycle
 MODEL_EXPECT_messages_refill      := beat overwrites a slot that a queued quad still reads
 MODEL_EXPECT_messages_toggle      := core applies other data than posted
 MODEL_EXPECT_messages_short_reset := snapshot register changes as the ring copies it
-MODEL_EXPECT_messages_pending     := write pending across a core reset is not applied after it
+MODEL_EXPECT_messages_pending     := core applies a write whose request it saw in reset
+MODEL_EXPECT_messages_power_up    := core applies a write that no ring write posted
 
 MODEL_RUNS := $(MODEL_PASS) $(MODEL_FAIL)
 

@@ -7,12 +7,15 @@
 -- The pixel side (quad source, cache-control neighbour, filter) and the ring
 -- side (ring master, write and snapshot handshakes) share only the core reset,
 -- so each run checks one side under every core reset sequence. A reset is
--- asserted only while the other domain is out of reset. The pixel side has two
--- slots, three quads in flight and one fill beat. S2 reads a quad's slot in one
--- step, after every beat accepted at or before the quad has landed, as the
--- pipeline model shows. Left out: the cycle timing of S0 to S7, the five
--- counters and their snapshot (COUNTER_CLEAR stays as a write target), the ID
--- register, swizzle's effect on addressing, and the age of the snapshot copy.
+-- asserted only while the other domain is out of reset. At power-up both
+-- domains start in reset, or the core starts in reset while the ring side has
+-- left its own with any value in its write handshake flops and holding
+-- register. The pixel side has two slots, three quads in flight and one fill
+-- beat. S2 reads a quad's slot in one step, after every beat accepted at or
+-- before the quad has landed, as the pipeline model shows. Left out: the cycle
+-- timing of S0 to S7, the five counters and their snapshot (COUNTER_CLEAR stays
+-- as a write target), the ID register, swizzle's effect on addressing, the age
+-- of the snapshot copy, and the power-up state of the snapshot handshake.
 
 const
   -- 1 checks that side, 0 leaves it out
@@ -38,13 +41,17 @@ const
   -- sets no minimum, and below 10 the ring can copy a changing snapshot.
   CORE_RESET_EDGES:  1;
 
-  -- Reads "a write still pending across a core reset is applied when the
-  -- core reset ends" literally, with pending as STATUS shows it.
-  STRICT_PENDING:    false;
+  -- Value of the core's write acknowledge during a core reset. At 0, as in
+  -- the older core, a request left raised by the ring side's power-up state
+  -- is applied when the core reset ends.
+  ACK_RESET:         1;
+
+  -- true adds the power-up in which the ring side leaves its reset first
+  RING_FIRST:        true;
 
 type
   Slot:      0 .. SLOTS - 1;
-  Control:   0 .. 2;
+  Control:   0 .. 3;
   Target:    enum { TO_CONTROL, TO_CLEAR };
   Register:  enum { REG_CONTROL, REG_CLEAR, REG_STATUS, REG_OTHER };
 
@@ -70,12 +77,13 @@ type
   end;
 
   Posted: record
-    valid:      boolean;
-    target:     Target;
-    data:       Control;
-    applied:    boolean;
-    epoch:      boolean;
-    withdrawn:  boolean;
+    valid:       boolean;
+    target:      Target;
+    data:        Control;
+    applied:     boolean;
+    epoch:       boolean;
+    withdrawn:   boolean;
+    reset_seen:  boolean;
   end;
 
 var
@@ -96,6 +104,7 @@ var
   req_meta:      boolean;
   req_sync:      boolean;
   ack:           boolean;
+  ack_by_reset:  boolean;
   sreq_meta:     boolean;
   sreq_sync:     boolean;
   sack:          boolean;
@@ -108,6 +117,7 @@ var
   ring_in:       Message;
   ring_out:      Message;
   req:           boolean;
+  req_history:   array [0 .. 1] of boolean;
   hold_target:   Target;
   hold_data:     Control;
   ack_meta:      boolean;
@@ -130,7 +140,6 @@ var
   -- write handshake bookkeeping
   posted:        Posted;
   recover:       boolean;
-  across:        boolean;
 
   -- a value moved in the other domain's cycle just before its capture edge
   hold_moved:    boolean;
@@ -155,7 +164,7 @@ begin
   if WRITE_PHASES = 2 then
     return req != ack_sync;
   end;
-  return req | ack_sync;
+  return req | req_history[0] | req_history[1] | ack_sync;
 end;
 
 function busy(slot: Slot): boolean;
@@ -234,11 +243,16 @@ begin
 end;
 
 -- ------------------------------------------------------------------
--- Power-up with both domains in reset
+-- Power-up
 -- ------------------------------------------------------------------
 
-ruleset data: 0 .. PIXEL_SIDE * ((1 << SLOTS) - 1) do
-startstate "power up"
+function bit(value: 0 .. 31; index: 0 .. 4): boolean;
+begin
+  return (value >> index) % 2 = 1;
+end;
+
+procedure power_up(data: 0 .. (1 << SLOTS) - 1);
+begin
   ticks := 0;
   core_meta := false;
   core_sync := false;
@@ -257,6 +271,7 @@ startstate "power up"
   req_meta := false;
   req_sync := false;
   ack := false;
+  ack_by_reset := false;
   sreq_meta := false;
   sreq_sync := false;
   sack := false;
@@ -268,6 +283,8 @@ startstate "power up"
   clear_message(ring_in);
   clear_message(ring_out);
   req := false;
+  req_history[0] := false;
+  req_history[1] := false;
   hold_target := TO_CONTROL;
   hold_data := 0;
   ack_meta := false;
@@ -287,9 +304,44 @@ startstate "power up"
   undefine posted;
   posted.valid := false;
   recover := false;
-  across := false;
   hold_moved := false;
   snap_moved := false;
+end;
+
+ruleset data: 0 .. PIXEL_SIDE * ((1 << SLOTS) - 1) do
+startstate "power up with both domains in reset"
+  power_up(data);
+end;
+end;
+
+-- The ring reset may follow once the core has left its reset. Ring flop bits
+-- are the request, its history and the acknowledge synchroniser, core flop
+-- bits the request synchroniser and the acknowledge. Held value 4 is a
+-- COUNTER_CLEAR.
+ruleset phase: 0 .. CORE_EDGES_MAX; ring_flops: 0 .. 31; core_flops: 0 .. 7; held: 0 .. 4 do
+startstate "power up with the ring side out of reset"
+  power_up(0);
+  if RING_SIDE = 1 & RING_FIRST then
+    ticks := phase;
+    ring_meta := true;
+    ring_sync := true;
+    req := bit(ring_flops, 0);
+    req_history[0] := bit(ring_flops, 1);
+    req_history[1] := bit(ring_flops, 2);
+    ack_meta := bit(ring_flops, 3);
+    ack_sync := bit(ring_flops, 4);
+    req_meta := bit(core_flops, 0);
+    req_sync := bit(core_flops, 1);
+    ack := bit(core_flops, 2);
+    if held = 4 then
+      hold_target := TO_CLEAR;
+      hold_data := 0;
+    else
+      hold_target := TO_CONTROL;
+      hold_data := held;
+    end;
+    recover := true;
+  end;
 end;
 end;
 
@@ -375,25 +427,39 @@ begin
     filter_count := filter_count + 1;
   end;
 
-  -- Register write handshake
+  -- Register write handshake. The acknowledge that a core reset raised may
+  -- still be high when a request rises after the reset.
   if req_meta & !req_sync & !in_reset & WRITE_PHASES = 4 then
-    assert !ack "core sees a new write request while it still acknowledges the last";
+    assert !ack | ack_by_reset
+      "core sees a new write request while it still acknowledges the last";
   end;
-  if (req_sync != ack) & !in_reset & (req_sync | WRITE_PHASES = 2) then
-    assert posted.valid & !posted.withdrawn "core applies a write the ring did not post";
+  if req_sync & ack_by_reset & posted.valid & !posted.applied then
+    posted.withdrawn := true;
+  end;
+  if in_reset then
+    -- Only the four-phase handshake withdraws a request seen in reset. The
+    -- older plan's toggle applies it once the reset ends.
+    if req_sync & posted.valid & WRITE_PHASES = 4 then
+      posted.reset_seen := true;
+    end;
+  elsif (req_sync != ack) & (req_sync | WRITE_PHASES = 2) then
+    assert posted.valid "core applies a write that no ring write posted";
+    assert !posted.withdrawn "core applies a withdrawn write";
+    assert !posted.reset_seen "core applies a write whose request it saw in reset";
     assert hold_target = posted.target & hold_data = posted.data
       "core applies other data than posted";
-    assert !posted.epoch "core applies one write twice without a reset between";
+    assert !posted.applied "core applies one write twice";
     assert !hold_moved "holding register changes as the core reads it";
     if hold_target = TO_CONTROL then
       control := hold_data;
     end;
     posted.applied := true;
     posted.epoch := true;
-    across := false;
     ack := req_sync;
-  elsif !req_sync & ack & !in_reset then
+    ack_by_reset := false;
+  elsif !req_sync & ack then
     ack := false;
+    ack_by_reset := false;
   end;
 
   -- Snapshot handshake
@@ -419,27 +485,22 @@ begin
     undefine filter;
     filter_count := 0;
     control := 0;
-    if req | ack | ack_meta | ack_sync then
+    if req | ack | ack_meta | ack_sync | ACK_RESET = 1 then
       recover := true;
     end;
-    ack := false;
+    ack := WRITE_PHASES = 4 & ACK_RESET = 1;
+    ack_by_reset := ack;
     sack := false;
-    req_meta := false;
-    req_sync := false;
     sreq_meta := false;
     sreq_sync := false;
     if posted.valid then
       posted.epoch := false;
     end;
-    across := false;
   end;
 
   req_ready := core_meta & core_sync;
   fill_ready := core_meta & core_sync & !beat.valid;
 
-  if !core_sync & core_meta & pending() & posted.valid & !posted.withdrawn then
-    across := true;
-  end;
   hold_moved := false;
   core_sync := core_meta;
   core_meta := !reset;
@@ -465,11 +526,13 @@ rule "ring_clk edge"
 ==>
 var
   in_reset:  boolean;
+  request:   boolean;
   served:    boolean;
   reply:     Message;
   message:   Message;
 begin
   in_reset := !ring_sync;
+  request := req;
 
   -- Master takes back its message and sends it again if not done
   if ring_out.valid then
@@ -519,6 +582,7 @@ begin
         posted.applied := false;
         posted.epoch := false;
         posted.withdrawn := false;
+        posted.reset_seen := false;
       end;
     else
       reply.done := true;
@@ -544,10 +608,6 @@ begin
   if ack_meta & !ack_sync & !req & !in_reset & WRITE_PHASES = 4 then
     assert recover "ring sees an acknowledge it did not request";
   end;
-  if !req & ack_sync & !ack_meta & !in_reset & across then
-    assert !STRICT_PENDING "write pending across a core reset is not applied after it";
-    across := false;
-  end;
   if WRITE_PHASES = 2 then
     recover := false;
   elsif req & ack_sync & !in_reset then
@@ -565,6 +625,8 @@ begin
     sreq := true;
   end;
 
+  req_history[1] := req_history[0];
+  req_history[0] := request;
   ack_sync := ack_meta;
   ack_meta := ack;
   sack_sync := sack_meta;
@@ -572,11 +634,12 @@ begin
   status_sync := status_meta;
   status_meta := !core_sync;
 
-  -- Ring reset withdraws the request and keeps the message stage running
+  -- Ring reset withdraws the request and keeps the message stage running.
+  -- The request history and the acknowledge synchroniser have no reset.
   if in_reset then
     if req then
       hold_moved := true;
-      if !posted.applied then
+      if posted.valid & !posted.applied then
         posted.withdrawn := true;
       end;
     end;
@@ -586,8 +649,6 @@ begin
     req := false;
     hold_target := TO_CONTROL;
     hold_data := 0;
-    ack_meta := false;
-    ack_sync := false;
     sreq := false;
     sack_meta := false;
     sack_sync := false;
@@ -625,6 +686,12 @@ cover "ring reset while the core acknowledges a write"
 
 cover "request still raised after a core reset that followed its write"
   RING_SIDE = 0 | posted.valid & posted.applied & !posted.epoch & req & core_idle();
+
+cover "request from the ring side's power-up state raised after the core reset"
+  RING_SIDE = 0 | !RING_FIRST | !posted.valid & req & core_idle();
+
+cover "core withdraws a write whose request it saw in reset"
+  RING_SIDE = 0 | posted.valid & posted.withdrawn & posted.reset_seen & !req;
 
 cover "master sends a write again"
   RING_SIDE = 0 | retry = 1;
