@@ -39,6 +39,40 @@ bench-eco: eco-source
 bench-ci-eco: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco
 
+# Bench builds that sign-off cannot make, with Verilator as sign-off uses
+# it: the base RTL at each tap lane count of BENCH_LANES, with the ring
+# side's power-up state set inside the RTL, running the lanes and the
+# power-up tests. Any BENCH FAIL, missing BENCH PASS, build error or
+# time-out fails the target.
+BENCH_LANES      ?= 12
+BENCH_LANES_WORK ?= build/bench-lanes
+BENCH_LANES_SIM   = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    --x-initial unique --x-assign unique --top-module tex_sampler_tb -o bench \
+                    --build-jobs $(JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: bench-lanes
+
+bench-lanes:
+	@status=0; \
+	for lanes in $(BENCH_LANES); do \
+	  work=$(BENCH_LANES_WORK)/lanes$$lanes; rm -rf $$work; mkdir -p $$work; \
+	  if ! $(BENCH_LANES_SIM) -DTEX_BENCH_TAP_LANES=$$lanes -DTEX_BENCH_DEPOSIT --Mdir $$work \
+	       tb/fakeram_256x64.sv rtl/*.sv model/tex_sampler_model.sv tb/tex_sampler_tb.sv > $$work/build.log 2>&1; then \
+	    echo "bench-lanes: $$lanes lanes: build failed, see $$work/build.log"; status=1; continue; \
+	  fi; \
+	  for test in lanes power_up; do \
+	    log=$$work/$$test.log; \
+	    timeout 300 $$work/bench +test=$$test +period_ns=0.941 > $$log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 124 ]; then result="timed out"; \
+	    elif grep -q '^BENCH FAIL' $$log; then result="$$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	    elif [ $$rc -ne 0 ] || ! grep -qx 'BENCH PASS' $$log; then result="no BENCH PASS, exit code $$rc"; \
+	    else result="BENCH PASS"; fi; \
+	    echo "bench-lanes: $$lanes lanes, +test=$$test: $$result, see $$log"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # ------------------------------------------------------------------
 # Placed design
 # ------------------------------------------------------------------
@@ -55,7 +89,7 @@ check-floorplan: place
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: bench-ci bench-ci-eco check-placed check-floorplan early
+ci: bench-ci bench-ci-eco bench-lanes check-placed check-floorplan early
 
 # ------------------------------------------------------------------
 # Sign-off

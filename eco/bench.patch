@@ -1,6 +1,6 @@
 --- a/model/tex_sampler_model.sv
 +++ b/model/tex_sampler_model.sv
-@@ -212,9 +212,6 @@
+@@ -215,9 +215,6 @@
  
    class tex_sampler_model;
  
@@ -10,9 +10,9 @@
      // Texel store image, by bank and word
      bit [63:0]  memory  [16][256];
      bit         written [16][256];
-@@ -276,8 +273,7 @@
-     int         stat_border_taps;
+@@ -280,8 +277,7 @@
      int         stat_dropped;
+     int         stat_withdrawn;
  
 -    function new(input bit skip_border = 1'b0);
 -      border_skip = skip_border;
@@ -20,7 +20,7 @@
        for (int b = 0; b < 16; b++)
          for (int w = 0; w < 256; w++) begin
            memory[b][w]  = '0;
-@@ -384,7 +380,6 @@
+@@ -389,7 +385,6 @@
        bit [15:0]  served;
        bit [15:0]  denied;
        bit [15:0]  remaining;
@@ -28,7 +28,7 @@
        bit [1:0]   claim_row;
        bit [7:0]   claim_word;
        bit         leave;
-@@ -418,8 +413,8 @@
+@@ -423,8 +418,8 @@
        leave = 1'b0;
        remaining = '0;
        if (stage2 != null) begin
@@ -41,7 +41,7 @@
          served = '0;
 --- a/tb/tex_sampler_tb.sv
 +++ b/tb/tex_sampler_tb.sv
-@@ -183,7 +183,6 @@
+@@ -202,7 +202,6 @@
    string        test_name      = "workload";
    int           seed           = 1;
    int           error_limit    = 1;
@@ -49,7 +49,7 @@
    real          period_ns      = 0.941;
    int           clk_high_ps    = 470;
    int           clk_low_ps     = 471;
-@@ -327,6 +326,7 @@
+@@ -369,6 +368,7 @@
    bit [9:0]   pin_beat_addresses  [$];
    longint     pin_return_cycles   [$];
    bit [511:0] pin_return_data     [$];
@@ -57,7 +57,7 @@
    bit         pin_req_valid_at    [longint];
    bit         pin_fill_valid_at   [longint];
    bit         pin_fill_ready_in   [longint];
-@@ -475,6 +475,7 @@
+@@ -537,6 +537,7 @@
        if (ret_valid === 1'b1) begin
          pin_return_cycles.push_back(cycle);
          pin_return_data.push_back(ret_data);
@@ -65,7 +65,7 @@
        end
      end
      pin_rst_n      = rst_n === 1'b1;
-@@ -1183,15 +1184,11 @@
+@@ -1357,15 +1358,11 @@
      endcase
    endfunction
  
@@ -82,7 +82,7 @@
    endfunction
  
    function automatic tex_request simple_quad(input int slot, input int component);
-@@ -1329,6 +1326,19 @@
+@@ -1514,6 +1511,19 @@
      return request;
    endfunction
  
@@ -102,7 +102,7 @@
    function automatic tex_request mixed_quad(input bit [3:0] slot_mask);
      int slot;
      int component;
-@@ -1428,6 +1438,7 @@
+@@ -1615,6 +1625,7 @@
      pin_beat_addresses.delete();
      pin_return_cycles.delete();
      pin_return_data.delete();
@@ -110,7 +110,7 @@
      pin_req_valid_at.delete();
      pin_fill_valid_at.delete();
      pin_fill_ready_in.delete();
-@@ -1548,6 +1559,30 @@
+@@ -1735,6 +1746,30 @@
      end
    endtask
  
@@ -141,7 +141,7 @@
    task automatic settled_counter(input int which, output bit [31:0] value);
      wait_idle();
      ring_wait_cycles(WRITE_EFFECT_RING_CYCLES + 1);
-@@ -1921,9 +1956,120 @@
+@@ -2096,9 +2131,120 @@
      wait_idle();
    endtask
  
@@ -262,7 +262,7 @@
  
      for (int b = 0; b < 16; b++)
        push_quad(one_bank_quad(b % 4, b % 4, b));
-@@ -2857,7 +3003,6 @@
+@@ -3347,7 +3493,6 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("error_limit=%d", error_limit));
@@ -270,12 +270,12 @@
      if ($value$plusargs("node_id=%h", node))
        ring_node_id = node[7:0];
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -2876,7 +3021,7 @@
+@@ -3370,7 +3515,7 @@
      for (int s = 0; s < 4; s++)
        last_beat_edge[s] = -1;
  
 -    model = new(border_skip != 0);
 +    model = new();
+     image = new();
      history_last = register_image();
      history.push_back('{stamp: 0.0, value: history_last});
- 

@@ -44,7 +44,7 @@
       "+test=fills",
       "+test=modes",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +power_up",
       "+test=registers +node_id=5a",
       "+test=registers +node_id=a5",
       "+test=swizzle",

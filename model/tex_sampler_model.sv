@@ -210,6 +210,9 @@ package tex_sampler_model_pkg;
   // Sampler model
   // ----------------------------------------------------------------
 
+  // The cycle timing is that of 16 tap lanes. With fewer lanes the bench steps the model
+  // without transfers, so that it keeps only the resets and CONTROL.
+
   class tex_sampler_model;
 
     // Set in the later revision, where border taps are never pending and never read
@@ -275,6 +278,7 @@ package tex_sampler_model_pkg;
     int         stat_merges;
     int         stat_border_taps;
     int         stat_dropped;
+    int         stat_withdrawn;
 
     function new(input bit skip_border = 1'b0);
       border_skip = skip_border;
@@ -323,10 +327,11 @@ package tex_sampler_model_pkg;
       stat_merges            = 0;
       stat_border_taps       = 0;
       stat_dropped           = 0;
+      stat_withdrawn         = 0;
     endfunction
 
-    // A ring write takes effect at the given edge, or at the first edge after a core reset
-    // that holds it
+    // A ring write takes effect at the given edge. A core reset between the posting and that
+    // edge withdraws it, because the core's acknowledge stays high through the reset.
     function void write_control(input bit [1:0] value, input longint apply_edge);
       control_write_waiting = 1'b1;
       control_write_value   = value;
@@ -554,6 +559,10 @@ package tex_sampler_model_pkg;
         first_cycle = 1'b0;
         fill_wait = 0;
         returning.delete();
+        if (control_write_waiting || clear_waiting)
+          stat_withdrawn++;
+        control_write_waiting = 1'b0;
+        clear_waiting = 1'b0;
         ret_valid = 1'b0;
         ret_known = 1'b0;
         returned_quad = null;

@@ -71,12 +71,13 @@ module tex_sampler_tb;
   // Write handshake, in ring cycles
   localparam int PENDING_RING_CYCLES        = 5;
 
-  // A write held across a core reset has no stated figure. This bench bound covers one
-  // handshake after the reset ends, plus a cycle of phase.
-  localparam int PENDING_AFTER_CORE_RESET   = 7;
+  // The core's acknowledge is held high through a core reset. STATUS shows a write pending
+  // once it has passed the ring's synchronizer, and from the sixth ring edge after core edge
+  // n+2, n being the first edge out of the reset, nothing is pending.
+  localparam int PENDING_AFTER_CORE_RESET   = 6;
 
-  // A CONTROL write request still raised this long after posting, with the core held in
-  // reset, was never acknowledged and is applied again when the reset ends
+  // A STATUS read this long after a write posted against a core reset falls inside the
+  // reset, after the acknowledge has crossed
   localparam int HELD_REQUEST_RING_CYCLES   = PENDING_RING_CYCLES + 3;
 
   // Shortest reset pulses
@@ -91,6 +92,20 @@ module tex_sampler_tb;
   localparam int PENDING_LOW     = 0;
   localparam int PENDING_HIGH    = 1;
   localparam int PENDING_UNKNOWN = 2;
+
+  // Tap lanes of the design. Sign-off runs the bench at the laid-out 16 lanes, the only
+  // count the cycle model covers. A build that defines TEX_BENCH_TAP_LANES sets another
+  // count, and checks the tests that allow it at the pins alone.
+`ifdef TEX_BENCH_TAP_LANES
+  localparam int TAP_LANES = `TEX_BENCH_TAP_LANES;
+`else
+  localparam int TAP_LANES = 16;
+`endif
+  localparam bit MODEL_EXACT = TAP_LANES == 16;
+
+  // Latency bound of a quad without bank conflicts under fills, when no quad ahead of it
+  // has a bank conflict
+  localparam int CLEAN_LATENCY_BOUND = MODEL_EXACT ? 9 : 11;
 
   // ----------------------------------------------------------------
   // Ports of the design
@@ -135,7 +150,11 @@ module tex_sampler_tb;
   logic [8:0]   scan_in           = '0;
   logic [8:0]   scan_out;
 
-  tex_sampler dut (
+  tex_sampler
+`ifdef TEX_BENCH_TAP_LANES
+    #(.TAP_LANES (TAP_LANES))
+`endif
+  dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .req_valid         (req_valid),
@@ -190,6 +209,7 @@ module tex_sampler_tb;
   realtime      ring_period    = 0.0;
   realtime      copy_age_time  = 0.0;
   realtime      clk_low_time   = 0.0;
+  realtime      clk_period     = 0.0;
 
   // ----------------------------------------------------------------
   // Random numbers
@@ -266,6 +286,15 @@ module tex_sampler_tb;
   realtime core_reset_change     = 0.0;
   bit      core_reset_seen       = 1'b1;
 
+  // The write acknowledge around core resets: the edge m+2 at which the latest reset holds
+  // it high, and for the latest reset that has ended, that edge and the edge n+2 from which
+  // it may fall. The power-up reset is ongoing from time zero.
+  bit      reset_ongoing         = 1'b1;
+  realtime reset_ack_time        = 0.0;
+  bit      reset_released        = 1'b0;
+  realtime released_ack_time     = 0.0;
+  realtime released_time         = 0.0;
+
   function automatic bit [5:0][31:0] register_image();
     bit [5:0][31:0] value;
     value[0] = {30'b0, model.counter_enable, model.swizzle};
@@ -287,6 +316,19 @@ module tex_sampler_tb;
   bit         core_reset_request = 1'b1;
   bit         junk_when_idle     = 1'b1;
   bit         read_at_last_beat  = 1'b0;
+
+  // Driver of the lanes test, which offers its own quads and beats in place of the queues
+  bit         lanes_active       = 1'b0;
+  int         lanes_quads_left   = 0;
+  longint     lanes_next_beat    = 0;
+  bit         lanes_reader_due   = 1'b0;
+  bit [9:0]   lanes_beat_address = '0;
+  int         lanes_readers      = 0;
+  longint     lanes_offer_edges  [$];
+
+  // Power-up run, with the ring side left in its power-up state until a ring reset
+  bit         power_up_run       = 1'b0;
+  bit         power_up_deposited = 1'b0;
 
   // Per-quad records and run statistics
   tex_quad    quad_by_index [int];
@@ -330,6 +372,7 @@ module tex_sampler_tb;
   bit         pin_req_valid_at    [longint];
   bit         pin_fill_valid_at   [longint];
   bit         pin_fill_ready_in   [longint];
+  bit         pin_req_ready_in    [longint];
   bit [3:0]   pin_busy_in         [longint];
 
   // Throughput window
@@ -338,6 +381,22 @@ module tex_sampler_tb;
   longint     stream_first_edge   = -1;
   longint     stream_last_edge    = -1;
   int         stream_seen         = 0;
+
+  // Transfers at the latest edge, from the pins
+  bit         pin_quad_taken      = 1'b0;
+  bit         pin_beat_taken      = 1'b0;
+
+  // Pin-level scoreboard. The image holds the texels as the beats accepted so far write
+  // them, and each accepted quad expects the texels of the beats accepted before its own
+  // edge, which the refill rule makes exact. Without the cycle model it checks every
+  // returned quad, and with it only where a test turns it on.
+  tex_sampler_model image;
+  bit         scoreboard_on       = !MODEL_EXACT;
+  longint     expected_edge       [$];
+  bit [511:0] expected_data       [$];
+  bit [15:0]  expected_border     [$];
+  int         scoreboard_checked  = 0;
+  int         beat_quiet          = 0;
 
   // ----------------------------------------------------------------
   // Core-side comparison, once per clk cycle
@@ -461,10 +520,13 @@ module tex_sampler_tb;
   task automatic record_pins(input longint cycle);
     if (rst_n === 1'b1 && !pin_rst_n)
       pin_release_edge = cycle;
+    pin_quad_taken = req_valid && pin_req_ready;
+    pin_beat_taken = fill_valid && pin_fill_ready;
     if (pins_on) begin
       pin_req_valid_at[cycle]  = req_valid;
       pin_fill_valid_at[cycle] = fill_valid;
       pin_fill_ready_in[cycle] = fill_ready === 1'b1;
+      pin_req_ready_in[cycle]  = req_ready === 1'b1;
       pin_busy_in[cycle]       = fill_slot_busy;
       if (req_valid && pin_req_ready)
         pin_quad_edges.push_back(cycle);
@@ -482,6 +544,59 @@ module tex_sampler_tb;
     pin_fill_ready = fill_ready === 1'b1;
   endtask
 
+  // Quads and beats accepted at the latest edge, and the quad returned in this cycle. The
+  // inputs still hold their values of that edge.
+  task automatic scoreboard_cycle(input longint cycle, input bit quad_taken, input bit beat_taken);
+    tex_quad    quad;
+    bit [511:0] expected;
+    string      lanes;
+    if (model.in_reset) begin
+      expected_edge.delete();
+      expected_data.delete();
+      expected_border.delete();
+    end else if (scoreboard_on) begin
+      if (quad_taken) begin
+        quad = new(offered_quad, 0);
+        quad.map_banks(model.swizzle);
+        for (int t = 0; t < 16; t++) begin
+          quad.data[t] = gather(image.memory[quad.bank[t]][quad.word[t]], quad.request.component);
+          if (!quad.border[t] && !image.written[quad.bank[t]][quad.word[t]])
+            finish_fail($sformatf("bench fault: quad accepted at edge %0d reads a word that was never filled", cycle));
+        end
+        expected_edge.push_back(cycle);
+        expected_data.push_back(quad.return_data());
+        expected_border.push_back(quad.border);
+      end
+      if (ret_valid === 1'b1) begin
+        if (expected_edge.size() == 0) begin
+          mismatch($sformatf("cycle %0d: ret_valid with no quad outstanding", cycle));
+        end else begin
+          expected = expected_data.pop_front();
+          if (ret_border !== expected_border[0])
+            mismatch($sformatf("cycle %0d: ret_border %h of the quad accepted at edge %0d, expected %h", cycle,
+                               ret_border, expected_edge[0], expected_border[0]));
+          if (ret_data !== expected) begin
+            lanes = "";
+            for (int t = 0; t < 16; t++)
+              if (ret_data[32 * t +: 32] !== expected[32 * t +: 32])
+                lanes = {lanes, $sformatf(" tap %0d %h/%h", t, ret_data[32 * t +: 32], expected[32 * t +: 32])};
+            mismatch($sformatf("cycle %0d: quad accepted at edge %0d returns%s (dut/beats accepted before it)", cycle,
+                               expected_edge[0], lanes));
+          end
+          void'(expected_edge.pop_front());
+          void'(expected_border.pop_front());
+          scoreboard_checked++;
+        end
+      end
+    end
+    if (beat_taken) begin
+      image.write_beat(fill_address, fill_data, model.swizzle);
+      beat_quiet = 0;
+    end else begin
+      beat_quiet++;
+    end
+  endtask
+
   task automatic core_cycle();
     longint   cycle;
     bit [3:0] open_slots;
@@ -490,14 +605,30 @@ module tex_sampler_tb;
     fill_beat beat;
     tex_quad  arbitrating;
     bit       was_deferred;
+    bit       quad_taken;
+    bit       beat_taken;
+    bit [3:0] busy;
+    bit       ready;
     realtime  next_edge;
-    bit [5:0][31:0] image;
+    bit [5:0][31:0] registers;
 
     cycle = model.edge_count;
     next_edge = $realtime + clk_low_time;
     record_pins(cycle);
 
-    if (cycle >= 3)
+    // Without the cycle model, transfers and the refill rule follow the pins
+    quad_taken = pin_quad_taken;
+    beat_taken = pin_beat_taken;
+    busy       = fill_slot_busy;
+    ready      = fill_ready === 1'b1;
+    if (MODEL_EXACT) begin
+      quad_taken = model.accepted_quad != null;
+      beat_taken = model.fill_accepted;
+      busy       = model.fill_slot_busy;
+      ready      = model.fill_ready;
+    end
+
+    if (cycle >= 3 && MODEL_EXACT)
       compare_outputs();
     if (model.ret_valid) begin
       note_return(cycle);
@@ -507,7 +638,8 @@ module tex_sampler_tb;
       fill_ready_trace[cycle] = fill_ready;
 
     // Transfers accepted at the last edge
-    if (model.fill_accepted) begin
+    scoreboard_cycle(cycle, quad_taken, beat_taken);
+    if (beat_taken) begin
       if (offered_beat.last) begin
         refill_active[offered_beat.address[9:8]] = 1'b0;
         last_beat_edge[offered_beat.address[9:8]] = cycle;
@@ -528,53 +660,60 @@ module tex_sampler_tb;
         stream_seen++;
       end
     end
-    if (model.accepted_quad != null)
+    if (quad_taken)
       offered_quad = null;
 
     rst_n = !core_reset_request;
 
-    // Fill channel, holding the refill rule
-    beat = null;
-    if (offered_beat == null)
-      if (fill_queue.size() > 0)
-        beat = fill_queue[0];
-    if (beat != null) begin
-      slot = beat.address[9:8];
-      held_slot = 1'b0;
-      if (offered_quad != null)
-        held_slot = offered_quad.slot == slot;
-      if (beat.earliest <= cycle + 1 && (!beat.first || (!model.fill_slot_busy[slot] && !held_slot))) begin
-        void'(fill_queue.pop_front());
-        offered_beat = beat;
-        if (beat.first) begin
-          refill_active[slot]    = 1'b1;
-          busy_at_start[slot]    = fill_slot_busy;
-          first_beat_cycle[slot] = cycle;
+    if (lanes_active) begin
+      lanes_stimulus(cycle, beat_taken, busy);
+    end else begin
+      // Fill channel, holding the refill rule
+      beat = null;
+      if (offered_beat == null)
+        if (fill_queue.size() > 0)
+          beat = fill_queue[0];
+      if (beat != null) begin
+        slot = beat.address[9:8];
+        held_slot = 1'b0;
+        if (offered_quad != null)
+          held_slot = offered_quad.slot == slot;
+        if (beat.earliest <= cycle + 1 && (!beat.first || (!busy[slot] && !held_slot))) begin
+          void'(fill_queue.pop_front());
+          offered_beat = beat;
+          if (beat.first) begin
+            refill_active[slot]    = 1'b1;
+            busy_at_start[slot]    = fill_slot_busy;
+            first_beat_cycle[slot] = cycle;
+          end
         end
       end
-    end
-    // Readers join the last beat of a refill at its edge only while read_at_last_beat is set
-    open_slots = refill_active;
-    if (offered_beat != null)
-      if (offered_beat.last && model.fill_ready && read_at_last_beat)
-        open_slots[offered_beat.address[9:8]] = 1'b0;
+      // Readers join the last beat of a refill at its edge only while read_at_last_beat is set
+      open_slots = refill_active;
+      if (offered_beat != null)
+        if (offered_beat.last && ready && read_at_last_beat)
+          open_slots[offered_beat.address[9:8]] = 1'b0;
 
-    // Quad channel
-    if (offered_quad == null)
-      if (quad_queue.size() > 0)
-        if (quad_earliest[0] <= cycle + 1 && !open_slots[quad_queue[0].slot]) begin
-          offered_quad = quad_queue.pop_front();
-          void'(quad_earliest.pop_front());
-          if (pins_on)
-            pin_offer_edges.push_back(cycle + 1);
-        end
+      // Quad channel
+      if (offered_quad == null)
+        if (quad_queue.size() > 0)
+          if (quad_earliest[0] <= cycle + 1 && !open_slots[quad_queue[0].slot]) begin
+            offered_quad = quad_queue.pop_front();
+            void'(quad_earliest.pop_front());
+            if (pins_on)
+              pin_offer_edges.push_back(cycle + 1);
+          end
+    end
 
     drive_request();
     arbitrating = model.stage2;
     was_deferred = 1'b1;
     if (arbitrating != null)
       was_deferred = arbitrating.deferred;
-    model.step(rst_n, req_valid, offered_quad, fill_valid, fill_address, fill_data);
+    if (MODEL_EXACT)
+      model.step(rst_n, req_valid, offered_quad, fill_valid, fill_address, fill_data);
+    else
+      model.step(rst_n, 1'b0, null, 1'b0, '0, '0);
     if (model.inconsistent)
       finish_fail($sformatf("model fault: second fill beat accepted at edge %0d while one waits", cycle + 1));
     if (!was_deferred)
@@ -582,23 +721,28 @@ module tex_sampler_tb;
         note_deferral(arbitrating, cycle);
 
     // Register history and reset transitions
-    image = register_image();
-    if (image != history_last) begin
-      history.push_back('{stamp: next_edge, value: image});
-      history_last = image;
+    registers = register_image();
+    if (registers != history_last) begin
+      history.push_back('{stamp: next_edge, value: registers});
+      history_last = registers;
     end
     if (model.in_reset != core_reset_seen) begin
       core_reset_seen = model.in_reset;
       core_reset_change = next_edge;
-      note_core_reset_change(next_edge);
       if (model.in_reset) begin
         core_reset_start_time = next_edge;
+        reset_ongoing = 1'b1;
+        reset_ack_time = next_edge + clk_period;
         if (model.fill_accepted) begin
           fill_before_reset = model.fill_address;
           fill_before_valid = 1'b1;
         end
       end else begin
         core_reset_end_time = next_edge;
+        reset_ongoing = 1'b0;
+        reset_released = 1'b1;
+        released_ack_time = reset_ack_time;
+        released_time = next_edge + clk_period;
       end
     end
   endtask
@@ -628,9 +772,7 @@ module tex_sampler_tb;
 
   // Latest accepted write to CONTROL or COUNTER_CLEAR
   bit          write_open         = 1'b0;
-  bit          write_disturbed    = 1'b0;
   longint      write_edge         = -1000;
-  realtime     write_time         = 0.0;
   longint      control_write_edge = -1000;
   realtime     control_write_time = 0.0;
   bit [1:0]    control_written    = '0;
@@ -644,6 +786,7 @@ module tex_sampler_tb;
   // Measured write handshake
   int          pending_high_max   = 0;
   int          status_reads_high  = 0;
+  int          status_reads_open  = 0;
   int          refused_writes     = 0;
 
   // Value of one register copy field at or before a time
@@ -685,30 +828,48 @@ module tex_sampler_tb;
     return model.in_reset;
   endfunction
 
-  // A core reset near a write leaves its handshake time open
-  function automatic void note_core_reset_change(input realtime stamp);
-    if (write_open && stamp >= write_time - ring_period &&
-        stamp <= write_time + PENDING_RING_CYCLES * ring_period)
-      write_disturbed = 1'b1;
+  // Ring edges at or before a time, or strictly before it. Edge k is at RING_PHASE_PS plus
+  // k-1 ring periods, and its response is checked with ring_edge equal to k.
+  function automatic longint ring_edges_until(input realtime stamp, input bit inclusive);
+    longint offset_ps;
+    longint count;
+    offset_ps = longint'(stamp / 1ps) - RING_PHASE_PS;
+    if (offset_ps < 0)
+      return 0;
+    count = offset_ps / (2 * RING_HALF_PS) + 1;
+    if (!inclusive && offset_ps % (2 * RING_HALF_PS) == 0)
+      count--;
+    return count;
   endfunction
 
-  // STATUS.pending as the response of the current ring edge must show it. A core reset can
-  // make a write pend longer, never shorter.
-  function automatic int pending_expected(input realtime read_time);
-    if (!write_open)
-      return PENDING_LOW;
-    if (ring_edge <= write_edge + PENDING_RING_CYCLES)
+  // STATUS.write_pending from core resets alone, for the current ring edge. The acknowledge
+  // is high from core edge m+2, and reads show it from the third ring edge after that edge.
+  // From edge n+2 on it may fall, so reads show it up to the second ring edge from n+2 and
+  // show nothing pending from the sixth ring edge after n+2.
+  function automatic int reset_pending(input realtime read_time);
+    if (reset_ongoing && read_time > core_reset_start_time) begin
+      if (ring_edge < ring_edges_until(reset_ack_time, 1'b1) + 3)
+        return PENDING_UNKNOWN;
       return PENDING_HIGH;
-    if (!write_disturbed) begin
-      write_open = 1'b0;
-      return PENDING_LOW;
     end
-    if (ring_edge > write_edge + PENDING_RING_CYCLES && !model.in_reset &&
-        read_time - core_reset_end_time >= PENDING_AFTER_CORE_RESET * ring_period) begin
-      write_open = 1'b0;
+    if (!reset_released)
       return PENDING_LOW;
-    end
-    return PENDING_UNKNOWN;
+    if (ring_edge < ring_edges_until(released_ack_time, 1'b1) + 3)
+      return PENDING_UNKNOWN;
+    if (ring_edge <= ring_edges_until(released_time, 1'b0) + 2)
+      return PENDING_HIGH;
+    if (ring_edge < ring_edges_until(released_time, 1'b1) + PENDING_AFTER_CORE_RESET)
+      return PENDING_UNKNOWN;
+    return PENDING_LOW;
+  endfunction
+
+  // STATUS.pending as the response of the current ring edge must show it. A posted write
+  // pends for five ring edges, and a core reset holds the handshake as reset_pending gives.
+  function automatic int pending_expected(input realtime read_time);
+    if (write_open && ring_edge <= write_edge + PENDING_RING_CYCLES)
+      return PENDING_HIGH;
+    write_open = 1'b0;
+    return reset_pending(read_time);
   endfunction
 
   task automatic ring_expect(input string what, input bit [31:0] got, input bit [31:0] expected);
@@ -720,6 +881,11 @@ module tex_sampler_tb;
     realtime age;
     longint  since_reset;
     since_reset = ring_edge - ring_reset_end;
+
+    // Without the cycle model the bench does not follow the counters, and the tests that run
+    // there read them themselves
+    if (!MODEL_EXACT && offset != 8'h01)
+      return;
 
     // No snapshot can reach the copy by the second edge after a ring reset
     if (since_reset <= RING_RESET_EARLY_ZERO)
@@ -783,6 +949,8 @@ module tex_sampler_tb;
             if (ring_edge - write_edge > pending_high_max)
               pending_high_max = int'(ring_edge - write_edge);
           end
+          if (pending_knowledge == PENDING_UNKNOWN)
+            status_reads_open++;
           if (!status[1] && pending_knowledge == PENDING_UNKNOWN)
             write_open = 1'b0;
         end
@@ -816,8 +984,6 @@ module tex_sampler_tb;
       end
       write_open      = 1'b1;
       write_edge      = ring_edge;
-      write_time      = read_time;
-      write_disturbed = model.in_reset || core_reset_change >= read_time - ring_period;
     end
   endtask
 
@@ -1119,10 +1285,18 @@ module tex_sampler_tb;
     return quad_queue.size() == 0 && fill_queue.size() == 0 && nothing_offered;
   endfunction
 
+  // Without the cycle model the core is idle once every accepted quad has returned and the
+  // latest beat had time to land
+  function automatic bit core_idle();
+    if (MODEL_EXACT)
+      return model.idle() && !model.ret_valid;
+    return expected_edge.size() == 0 && beat_quiet >= 4 && ret_valid !== 1'b1;
+  endfunction
+
   task automatic wait_idle(input int limit = 20000);
     int waited;
     waited = 0;
-    while (!(stimulus_done() && model.idle() && !model.ret_valid)) begin
+    while (!(stimulus_done() && core_idle())) begin
       @(posedge clk);
       waited++;
       if (waited > limit)
@@ -1320,6 +1494,17 @@ module tex_sampler_tb;
     return request;
   endfunction
 
+  // Bilinear quad of a 32 x 32 texture whose four pixels lie two texels apart, so that its
+  // sixteen taps cover the 4 x 4 block from (x, y), one tap on each bank with swizzle off
+  function automatic tex_request spread_quad(input int slot, input int x, input int y);
+    tex_request request;
+    request = simple_quad(slot, pick(0, 3));
+    request.offset_enable = 1'b0;
+    for (int p = 0; p < 4; p++)
+      request.set_pixel(p, (x + 2 * (p % 2)) % 32, (y + 2 * (p / 2)) % 32);
+    return request;
+  endfunction
+
   // Four texels of one fill beat, one pixel each
   function automatic tex_request beat_reader(input bit [9:0] address, input int component);
     tex_request request;
@@ -1363,6 +1548,8 @@ module tex_sampler_tb;
     if (value !== {30'b0, model.counter_enable, model.swizzle})
       mismatch($sformatf("CONTROL reads %h after the bound, expected %h", value,
                          {30'b0, model.counter_enable, model.swizzle}));
+    if (!MODEL_EXACT)
+      return;
     for (int c = 0; c < 5; c++) begin
       ring_read(8'(4 + c), value);
       if (value !== model.counter[c])
@@ -1788,10 +1975,11 @@ module tex_sampler_tb;
   endtask
 
   // Core reset against a CONTROL write of swizzle = 1, with rst_n first sampled low at clk
-  // edge e1 + offset as in control_write_against_reset. Offset 0 resets before the core
-  // applies the write, offsets 1 to 3 just after it. A slot 0 quad and a refill of slot 2
-  // wait at the ports through the reset, and the refill is read back twice, right after
-  // its last beat and again once CONTROL has settled.
+  // edge e1 + offset as in control_write_against_reset. At offset 0 the reset comes before
+  // the core applies the write and withdraws it. At offsets 1 to 3 the core applies it just
+  // before the reset, which clears CONTROL again. A slot 0 quad and a refill of slot 2 wait
+  // at the ports through the reset, and the refill is read back twice, right after its last
+  // beat and again once CONTROL has settled.
   task automatic control_write_then_traffic(input int offset);
     string       test;
     ring_message write;
@@ -1799,7 +1987,7 @@ module tex_sampler_tb;
     realtime     period;
     bit [31:0]   status;
     bit [31:0]   control;
-    bit          request_held;
+    bit          pending_in_reset;
     bit [9:0]    address [8];
     bit [255:0]  data [8];
     longint      reset_end;
@@ -1828,18 +2016,15 @@ module tex_sampler_tb;
     for (int i = 0; i < 8; i++)
       push_quad(beat_reader(address[i], i % 4));
 
-    // A lost write has closed its handshake by now, and one still raised goes again
-    // after the reset
+    // The acknowledge that the reset holds high has crossed by now, so STATUS shows a write
+    // pending whether the write was applied or not
     ring_wait(write);
     while (ring_edge < write.sampled_edge + HELD_REQUEST_RING_CYCLES - 1)
       @(posedge ring_clk);
     ring_read(8'h03, status);
     require(model.in_reset && write.out_done, "write posted and STATUS read inside the core reset");
-    request_held = status[1];
-    if (offset <= 0)
-      verify(request_held, $sformatf("%s: write not applied before the reset is no longer pending in it", test));
-    else if (request_held)
-      model.write_control(2'b01, model.edge_count);
+    pending_in_reset = status[1];
+    verify(pending_in_reset, $sformatf("%s: STATUS shows no write pending late in the core reset", test));
     core_reset_request = 1'b0;
     while (model.in_reset)
       @(posedge clk);
@@ -1861,17 +2046,13 @@ module tex_sampler_tb;
     for (int i = 0; i < 8; i++)
       check_beat_read(test, i + 1, data[i], 2'(i % 4), $sformatf("beat %0d, accepted at edge %0d", i, pin_beat_edges[i]));
 
-    // CONTROL once the handshake has closed
+    // CONTROL once the handshake has closed, withdrawn or cleared by the reset
     ring_wait_idle_handshake();
     ring_wait_cycles(WRITE_EFFECT_RING_CYCLES);
     ring_read(8'h01, control);
-    if (offset <= 0)
-      verify(control[1:0] == 2'b01, $sformatf("%s: CONTROL reads %b, the write held through the reset is lost", test,
-                                              control[1:0]));
-    else
-      verify(control[1:0] == (request_held ? 2'b01 : 2'b00),
-             $sformatf("%s: CONTROL reads %b after the reset, with the write %s pending late in the reset", test,
-                       control[1:0], request_held ? "still" : "no longer"));
+    outcome = (offset <= 0) ? "withdrawn by the reset" : "applied, then cleared by the reset";
+    verify(control[1:0] == 2'b00,
+           $sformatf("%s: CONTROL reads %b after the reset, with the write %s", test, control[1:0], outcome));
 
     // Late readers see the beats under the settled swizzle
     start_pins();
@@ -1882,14 +2063,8 @@ module tex_sampler_tb;
     for (int i = 0; i < 8; i++)
       check_beat_read({test, ", settled"}, i, data[i], 2'(3 - i % 4), $sformatf("beat %0d", i));
 
-    if (offset <= 0)
-      outcome = "held through the reset and applied after it";
-    else if (request_held)
-      outcome = "applied, then applied again after the reset";
-    else
-      outcome = "applied, then lost to the reset";
     $display("INFO %s: write %s, STATUS.write_pending %b late in the reset, CONTROL %b after it, rst_n high from edge %0d, first transfers at %0d, beats stored and read under swizzle %0d",
-             test, outcome, request_held, control[1:0], reset_end, first_transfer, control[0]);
+             test, outcome, pending_in_reset, control[1:0], reset_end, first_transfer, control[0]);
     set_control(2'b10);
   endtask
 
@@ -2419,8 +2594,8 @@ module tex_sampler_tb;
 
   // CONTROL write against a core reset whose first low sample of rst_n is clk edge
   // e1 + offset, e1 being the first clk edge after the write was marked done. The core
-  // applies the write at e1 + 2, so it is lost from offset 1 on and applied after the reset
-  // below that.
+  // applies the write at e1 + 2, so from offset 1 on the reset clears it, and below that the
+  // reset withdraws it. CONTROL reads 0 after the reset either way.
   task automatic control_write_against_reset(input int offset, input bit [1:0] value, input int width);
     ring_message write;
     ring_message message;
@@ -2512,41 +2687,63 @@ module tex_sampler_tb;
     push_quad(beat_reader({2'd3, 5'd17, 3'd3}, 3));
     wait_idle();
 
-    // Write held across a reset
+    // A write in a core reset, once the held acknowledge has crossed, is refused
     core_reset_request = 1'b1;
     ring_wait_cycles(8);
     ring_read(8'h03, value);
     if (!value[0])
       mismatch("STATUS does not show the core in reset");
+    if (!value[1])
+      mismatch("STATUS shows no write pending while the core is in reset");
     begin
       ring_message message;
       ring_post(1'b1, 8'h01, 32'h2, message);
       ring_wait(message);
-      if (!message.out_done)
-        mismatch("CONTROL write during a core reset not done");
+      if (message.out_done)
+        mismatch("CONTROL write during a core reset marked done");
     end
     ring_wait_cycles(12);
     ring_read(8'h03, value);
     if (!value[1])
-      mismatch("write not pending while the core is in reset");
+      mismatch("STATUS shows no write pending while the core is in reset");
     core_reset_request = 1'b0;
     while (model.in_reset)
       @(posedge clk);
+
+    // Writes offered at every ring edge after the reset: refused while STATUS shows a write
+    // pending, taken by the sixth ring edge after core edge n+2, and applied
+    begin
+      ring_message train [$];
+      ring_message message;
+      int          taken;
+      for (int i = 0; i < PENDING_AFTER_CORE_RESET + 6; i++) begin
+        ring_post(1'b1, 8'h01, {30'(ring_random()), 2'b10}, message);
+        train.push_back(message);
+      end
+      ring_wait(message);
+      taken = -1;
+      foreach (train[i])
+        if (train[i].out_done && taken < 0)
+          taken = i;
+      if (taken < 0)
+        mismatch("no CONTROL write taken in the ring edges after a core reset");
+      else
+        $display("INFO CONTROL writes at every ring edge after a core reset: first taken at ring edge %0d, edge %0d after core edge n+2",
+                 train[taken].sampled_edge, train[taken].sampled_edge - ring_edges_until(released_time, 1'b1));
+    end
     ring_wait_idle_handshake();
     for (int i = 0; i < 200; i++)
       push_quad(mixed_quad(4'hf));
     wait_idle();
     check_registers_settled();
+    require(model.counter_enable && model.counter[COUNT_QUADS] != 0, "CONTROL written after the reset and quads counted");
 
-    // Writes applied before a core reset and writes held by it
+    // Writes applied before a core reset and writes withdrawn by it
     set_control(2'b00);
-    // Offsets 1 to 3 are left out. There the reset can clear the core's acknowledge
-    // before the ring side has sampled it, so the write is applied once more after the
-    // reset or lost, which the specification leaves free.
     for (int pass = 0; pass < 2; pass++)
       for (int offset = -1; offset <= 7; offset++)
-        if (offset < 1 || offset > 3)
-          control_write_against_reset(offset, 2'(1 + (offset + pass + 1) % 3), CORE_RESET_MIN_CYCLES + (offset + 1) % 4 + 4 * pass);
+        control_write_against_reset(offset, 2'(1 + (offset + pass + 1) % 3), CORE_RESET_MIN_CYCLES + (offset + 1) % 4 + 4 * pass);
+    require(model.stat_withdrawn > 0, "writes withdrawn by a core reset");
     for (int i = 0; i < 100; i++)
       push_quad(mixed_quad(4'hf));
     wait_idle();
@@ -2847,6 +3044,299 @@ module tex_sampler_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Tap lanes
+  // ----------------------------------------------------------------
+
+  // One cycle of the lanes driver. req_valid stays 1 while quads are left. A one-beat refill
+  // of slot 3 is offered every 20 to 40 cycles, once no quad of slot 3 is offered or
+  // arbitrating, and the first quad offered after the beat's edge reads its four texels.
+  task automatic lanes_stimulus(input longint cycle, input bit beat_taken, input bit [3:0] busy);
+    bit [9:0] address;
+    bit       beat_offered;
+    bit       slot_3_offered;
+    if (beat_taken) begin
+      lanes_reader_due   = 1'b1;
+      lanes_beat_address = fill_address;
+      lanes_next_beat    = cycle + pick(20, 40);
+    end
+    beat_offered = offered_beat != null;
+    slot_3_offered = 1'b0;
+    if (offered_quad != null)
+      slot_3_offered = offered_quad.slot == 2'd3;
+    if (!beat_offered && !lanes_reader_due && lanes_quads_left > 0 && cycle >= lanes_next_beat && !busy[3] &&
+        !slot_3_offered) begin
+      address = {2'd3, 5'(pick(0, 31)), 3'(pick(0, 7))};
+      offered_beat = new(address, random_beat_data(), 1'b1, 1'b1, 0);
+      beat_offered = 1'b1;
+      lanes_offer_edges.push_back(cycle + 1);
+    end
+    if (offered_quad == null)
+      if (lanes_quads_left > 0) begin
+        if (lanes_reader_due && !beat_offered) begin
+          offered_quad = spread_quad(3, 4 * int'(lanes_beat_address[2:0]),
+                                     int'(lanes_beat_address[7:3]) + 32 - pick(0, 3));
+          lanes_reader_due = 1'b0;
+          lanes_readers++;
+        end else begin
+          offered_quad = spread_quad(pick(0, 2), pick(0, 31), pick(0, 31));
+        end
+        lanes_quads_left--;
+        if (pins_on)
+          pin_offer_edges.push_back(cycle + 1);
+      end
+  endtask
+
+  // A clean stream against sparse fills, at the lane count of the build. The sixteen taps
+  // of a spread quad sit on sixteen banks, so no quad has a bank conflict, and every beat's
+  // bank row is one that every quad reads. Each quad must return within
+  // CLEAN_LATENCY_BOUND cycles of its acceptance, with the texels of the beats accepted
+  // before it, which the scoreboard checks. Every beat must be taken and land. Below 16 lanes
+  // fill_ready is 0 in each cycle with a beat held while a quad arbitrates, and req_ready
+  // must be 0 in those cycles too. A spread quad has eligible taps on the beat's bank row in
+  // one of its two arbitration cycles only, so a beat is refused in two cycles at most, the
+  // last of one quad and the first of the next, and fill_ready is 1 again by the third
+  // cycle after the beat's edge.
+  task automatic run_lanes();
+    string      test;
+    int         count;
+    longint     start;
+    bit [9:0]   address;
+    bit [255:0] data;
+    longint     first;
+    longint     last;
+    longint     accepted;
+    int         latency;
+    int         latency_min;
+    int         latency_max;
+    int         beats;
+    int         low;
+    int         low_max;
+    int         refused;
+    int         wait_max;
+    bit [15:0]  banks;
+    tex_request request;
+    tex_quad    quad;
+    string      timing;
+
+    test = $sformatf("lanes at %0d", TAP_LANES);
+    if (MODEL_EXACT)
+      set_control(2'b10);
+    require(!model.swizzle, "swizzle off for the spread quads");
+    request = spread_quad(0, pick(0, 31), pick(0, 31));
+    quad = new(request, 0);
+    quad.map_banks(1'b0);
+    banks = '0;
+    for (int t = 0; t < 16; t++)
+      banks[quad.bank[t]] = 1'b1;
+    require(banks == 16'hffff, "one tap on each bank in a spread quad");
+    preload();
+
+    count = 320;
+    start_pins();
+    scoreboard_on = 1'b1;
+    lanes_offer_edges.delete();
+    lanes_readers    = 0;
+    lanes_reader_due = 1'b0;
+    lanes_next_beat  = model.edge_count + pick(10, 30);
+    lanes_quads_left = count;
+    lanes_active     = 1'b1;
+    for (int waited = 0; lanes_quads_left > 0; waited++) begin
+      @(posedge clk);
+      if (waited > 20000)
+        finish_fail("watchdog: lanes stream not taken");
+    end
+    lanes_active = 1'b0;
+    wait_idle();
+    pins_on = 1'b0;
+    scoreboard_on = !MODEL_EXACT;
+
+    // Scenario
+    require(pin_quad_edges.size() == count && pin_return_cycles.size() == count, "every quad of the stream returned");
+    first = pin_quad_edges[0];
+    last  = pin_quad_edges[count - 1];
+    for (longint n = first; n <= last; n++)
+      require(pin_req_valid_at[n], "req_valid held at 1 through the stream");
+    require(MODEL_EXACT || last - first >= 2 * (count - 4), "two cycles a quad below 16 lanes");
+    beats = pin_beat_edges.size();
+    require(beats >= 8 && lanes_readers >= beats - 1, "beats and their readers inside the stream");
+
+    // Latency
+    latency_min = 1000;
+    latency_max = 0;
+    for (int j = 0; j < count; j++) begin
+      latency = int'(pin_return_cycles[j] + 1 - pin_quad_edges[j]);
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+      verify(latency <= CLEAN_LATENCY_BOUND,
+             $sformatf("%s: quad %0d of the stream, accepted at edge %0d, returns after %0d cycles, more than %0d",
+                       test, j, pin_quad_edges[j], latency, CLEAN_LATENCY_BOUND));
+    end
+    // The cycle model counts the quads that it finds clean itself
+    if (!MODEL_EXACT)
+      clean_count += count;
+    if (latency_max > clean_latency_max)
+      clean_latency_max = latency_max;
+
+    // Fill progress
+    verify(beats == lanes_offer_edges.size(),
+           $sformatf("%s: %0d beats offered, %0d accepted", test, lanes_offer_edges.size(), beats));
+    wait_max = 0;
+    low_max  = 0;
+    refused  = 0;
+    for (int i = 0; i < beats && i < lanes_offer_edges.size(); i++) begin
+      accepted = pin_beat_edges[i];
+      if (accepted - lanes_offer_edges[i] > wait_max)
+        wait_max = int'(accepted - lanes_offer_edges[i]);
+      verify(accepted - lanes_offer_edges[i] <= 4,
+             $sformatf("%s: beat offered from edge %0d accepted only at edge %0d", test, lanes_offer_edges[i], accepted));
+      if (MODEL_EXACT)
+        continue;
+      low = 0;
+      while (pin_fill_ready_in.exists(accepted + low) && !pin_fill_ready_in[accepted + low] && low < 64)
+        low++;
+      if (low > low_max)
+        low_max = low;
+      if (low > 1)
+        refused += low - 1;
+      for (int k = 0; k < low; k++)
+        verify(!pin_req_ready_in[accepted + k],
+               $sformatf("%s: req_ready 1 in cycle %0d with fill_ready 0 for the beat accepted at edge %0d", test,
+                         accepted + k, accepted));
+      verify(low <= 3,
+             $sformatf("%s: fill_ready low in cycles %0d to %0d after the beat accepted at edge %0d, which spread quads refuse in two cycles at most",
+                       test, accepted, accepted + low - 1, accepted));
+    end
+    timing = "";
+    if (MODEL_EXACT)
+      timing = ", timing compared with the cycle model";
+    $display("INFO %s: %0d quads accepted in edges %0d to %0d with req_valid held, latency %0d to %0d cycles (bound %0d), %0d beats taken at most %0d edges after their offer and read back by %0d quads, %0d refused beat cycles, fill_ready low for at most %0d cycles after a beat, %0d returns checked against the beats%s",
+             test, count, first, last, latency_min, latency_max, CLEAN_LATENCY_BOUND, beats, wait_max, lanes_readers,
+             refused, low_max, scoreboard_checked, timing);
+
+    // A beat accepted while a quad with all sixteen taps on one bank of the beat's bank row
+    // replays, and a reader of the beat offered from the edge after the beat's, which
+    // reaches arbitration right behind that quad. Below 16 lanes the beat waits until the
+    // quad leaves, and the reader must still return its texels.
+    test = $sformatf("lanes at %0d, reader behind a waiting beat", TAP_LANES);
+    wait_idle();
+    scoreboard_on = 1'b1;
+    start_pins();
+    start = model.edge_count + 3;
+    address = {2'd3, 5'(4 * pick(0, 7) + 1), 3'(pick(0, 7))};
+    data = random_beat_data();
+    push_quad(one_bank_quad(0, pick(0, 3), 4 + pick(0, 3)), start);
+    push_beat(address, data, 1'b1, 1'b1, start + 3);
+    push_quad(beat_reader(address, 2), start + 4);
+    wait_idle();
+    pins_on = 1'b0;
+    scoreboard_on = !MODEL_EXACT;
+    require(pin_quad_edges.size() == 2 && pin_return_cycles.size() == 2 && pin_beat_edges.size() == 1,
+            "every quad and beat of the test transferred");
+    require(pin_quad_edges[0] == start && pin_beat_edges[0] == start + 3 && pin_offer_edges[1] == start + 4 &&
+            pin_return_cycles[0] > start + 16, "beat accepted while the quad replays and its reader offered from the edge after it");
+    check_beat_read(test, 1, data, 2'd2, "the beat");
+    $display("INFO %s: beat accepted at edge %0d, reader offered from edge %0d, accepted at %0d, returned in cycle %0d",
+             test, pin_beat_edges[0], pin_offer_edges[1], pin_quad_edges[1], pin_return_cycles[1]);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Power-up
+  // ----------------------------------------------------------------
+
+`ifdef TEX_BENCH_DEPOSIT
+  // Ring side out of reset, with a write request raised and CONTROL 2'b10 in the holding
+  // register, as a power-up state may leave it. Only builds of the RTL define
+  // TEX_BENCH_DEPOSIT, because a netlist has none of these names.
+  task automatic deposit_ring_power_up(output bit done);
+    dut.u_registers.u_ring_node.u_reset_sync.first_stage  = 1'b1;
+    dut.u_registers.u_ring_node.u_reset_sync.second_stage = 1'b1;
+    dut.u_registers.u_ring_node.write_request             = 1'b1;
+    dut.u_registers.u_ring_node.write_is_clear            = 1'b0;
+    dut.u_registers.u_ring_node.write_data                = 2'b10;
+    done = 1'b1;
+  endtask
+`else
+  task automatic deposit_ring_power_up(output bit done);
+    done = 1'b0;
+  endtask
+`endif
+
+  // Power-up with rst_n low from time zero and ring_rst_n high, so that the ring side keeps
+  // its power-up state until a ring reset, which comes only some cycles after the core has
+  // left its reset. No ring write is sent, so CONTROL must read 0 and nothing may be
+  // counted until software writes CONTROL, whatever request the ring side raised at
+  // power-up. The ring master sends no message to the node until the ring reset, because
+  // the ring side's outputs are not judged before a reset has acted.
+  task automatic run_power_up();
+    string     names [5] = '{"QUADS", "REPLAYS", "MERGED", "FILL_DEFERRALS", "BORDER_TAPS"};
+    int        spread;
+    int        core_width;
+    longint    core_release;
+    longint    ring_reset_from;
+    bit [31:0] control;
+    bit [31:0] status;
+    bit [31:0] value;
+    int        sent;
+
+    spread = seed;
+    foreach (test_name[i])
+      spread += int'(test_name[i]) * (i + 1);
+    core_width = CORE_RESET_MIN_CYCLES + 1 + spread % 8;
+    if (power_up_deposited)
+      $display("INFO power_up: ring side set at time zero out of reset, with a write request raised and CONTROL 2'b10 in the holding register");
+    else
+      $display("NOTE power_up: this build does not set the ring side's power-up state, which only RTL builds that define TEX_BENCH_DEPOSIT do; the ring side starts from the simulator's start state, which need not raise a request");
+    wait_edges(core_width);
+    core_reset_request = 1'b0;
+    while (model.in_reset)
+      @(posedge clk);
+    core_release = model.edge_count;
+    wait_edges(pick(4, 24));
+    ring_reset_from = ring_edge + 1;
+    ring_reset_pulse(RING_RESET_MIN_CYCLES);
+
+    // CONTROL and STATUS about 12 ring cycles after the ring reset
+    while (ring_edge < ring_reset_end + 11)
+      @(posedge ring_clk);
+    ring_read(8'h01, control);
+    verify(control == 32'h0,
+           $sformatf("power_up: CONTROL reads %h %0d ring edges after the ring reset, with no ring write posted",
+                     control, ring_edge - ring_reset_end));
+    ring_read(8'h03, status);
+    verify(status == 32'h0,
+           $sformatf("power_up: STATUS reads %h %0d ring edges after the ring reset, with neither domain in reset and no write posted",
+                     status, ring_edge - ring_reset_end));
+    ring_background = 1'b1;
+    while (!model.req_ready)
+      @(posedge clk);
+
+    // Quads before CONTROL is written are not counted
+    preload();
+    sent = 32;
+    for (int i = 0; i < sent; i++)
+      push_quad(mixed_quad(4'hf));
+    wait_idle();
+    for (int c = 0; c < 5; c++) begin
+      settled_counter(c, value);
+      verify(value == 32'h0,
+             $sformatf("power_up: %s reads %0d after %0d quads, with CONTROL never written", names[c], value, sent));
+    end
+
+    // Counting once software has written CONTROL
+    set_control(2'b10);
+    sent = 40;
+    for (int i = 0; i < sent; i++)
+      push_quad(mixed_quad(4'hf));
+    settled_counter(COUNT_QUADS, value);
+    verify(value == 32'(sent),
+           $sformatf("power_up: QUADS reads %0d after %0d quads counted once CONTROL was written", value, sent));
+    $display("INFO power_up: core out of reset at edge %0d, ring reset from ring edge %0d to %0d, CONTROL %h and STATUS %h after it, QUADS %0d after %0d quads counted",
+             core_release, ring_reset_from, ring_reset_end, control, status, value, sent);
+  endtask
+
+  // ----------------------------------------------------------------
   // Clocks, watchdog and run selection
   // ----------------------------------------------------------------
 
@@ -2867,6 +3357,10 @@ module tex_sampler_tb;
     ring_period   = 2 * RING_HALF_PS * 1ps;
     copy_age_time = COPY_AGE_RING_CYCLES * ring_period;
     clk_low_time  = clk_low_ps * 1ps;
+    clk_period    = period_ps * 1ps;
+    // The power-up reset acts by the second clk edge, from any start, and holds the
+    // acknowledge high from the third
+    reset_ack_time = 3 * clk_period;
     core_state    = 32'h1234_5679 ^ (32'(seed) * 32'h9e37_79b9);
     ring_state    = 32'h8765_4323 ^ (32'(seed) * 32'h85eb_ca6b);
     if (core_state == 0)
@@ -2877,8 +3371,18 @@ module tex_sampler_tb;
       last_beat_edge[s] = -1;
 
     model = new(border_skip != 0);
+    image = new();
     history_last = register_image();
     history.push_back('{stamp: 0.0, value: history_last});
+
+    // A power-up run holds ring_rst_n high from time zero
+    power_up_run = test_name == "power_up" || $test$plusargs("power_up");
+    if (power_up_run) begin
+      ring_reset_request = 1'b0;
+      ring_rst_n         = 1'b1;
+      ring_background    = 1'b0;
+      deposit_ring_power_up(power_up_deposited);
+    end
 
     // First edge sees the reset inputs of time zero
     model.step(1'b0, 1'b0, null, 1'b0, '0, '0);
@@ -2902,7 +3406,13 @@ module tex_sampler_tb;
       end
     join_none
 
-    start_run();
+    if (!MODEL_EXACT && test_name != "lanes" && test_name != "power_up")
+      finish_fail($sformatf("test %s needs the cycle model, which covers 16 tap lanes, and this build has %0d",
+                            test_name, TAP_LANES));
+    if (power_up_run)
+      run_power_up();
+    else
+      start_run();
     case (test_name)
       "workload":   run_workload();
       "conflicts":  run_conflicts();
@@ -2914,6 +3424,8 @@ module tex_sampler_tb;
       "swizzle":    run_swizzle();
       "gather":     run_gather();
       "random":     run_random();
+      "lanes":      run_lanes();
+      "power_up":   ;
       default:      finish_fail($sformatf("unknown test %s", test_name));
     endcase
     check_registers_settled();
@@ -2926,8 +3438,8 @@ module tex_sampler_tb;
     $display("INFO copy_age_ring_cycles %0.2f ring_reads %0d", copy_age_max / ring_period, ring_served_count);
     $display("INFO core_resets %0d shortest %0d ring_resets %0d shortest %0d", core_reset_pulses, core_reset_shortest,
              ring_reset_pulses, ring_reset_shortest);
-    $display("INFO status_pending_reads %0d latest_after_write %0d refused_writes %0d first_copy_after_reset %0d",
-             status_reads_high, pending_high_max, refused_writes, copy_first_max);
+    $display("INFO status_pending_reads %0d latest_after_write %0d refused_writes %0d first_copy_after_reset %0d status_reads_unjudged %0d",
+             status_reads_high, pending_high_max, refused_writes, copy_first_max, status_reads_open);
     if (error_count != 0)
       finish_fail($sformatf("%0d mismatches", error_count));
     $display("BENCH PASS");
