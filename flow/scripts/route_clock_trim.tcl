@@ -224,6 +224,88 @@ dict for {corner bounds} [backend_arrival_spread $arrivals] {
 }
 
 # ==================================================================
+# Setup
+# ==================================================================
+
+# Cells that drive a path short of the goal take the next faster
+# threshold, which keeps their footprint and wires. A swap is kept only
+# if setup improves and the worst hold slack stays at or above its value
+# before this step. The goal leaves a few ps for sign-off's own
+# extraction.
+set setup_goal 5.0
+
+proc setup_worst { side } {
+  set worst {}
+  foreach corner [sta::scenes] {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
+    if { $worst == {} || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc setup_path_drivers { goal } {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $goal -digits 2
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report \n] {
+    if { ![regexp {^\s+-?[0-9.]+\s+-?[0-9.]+\s+[\^v]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> name pin master] } {
+      continue
+    }
+    if { ![string match *_ASAP7_75t_L $master] || [dict exists $drivers $name] } {
+      continue
+    }
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $cell == {} } {
+      continue
+    }
+    set faster [regsub {_L$} $master _SL]
+    if { [[ord::get_db] findMaster $faster] == "NULL" } {
+      continue
+    }
+    foreach pin_object [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if { [get_full_name $pin_object] eq "$name/$pin" } {
+        dict set drivers $name $cell
+      }
+    }
+  }
+  return $drivers
+}
+
+set hold_floor [setup_worst min]
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set worst [setup_worst max]
+  utl::report [format "Setup round %d: worst slack %.1f ps" $round $worst]
+  if { $worst >= $setup_goal } {
+    break
+  }
+  set kept 0
+  dict for {name cell} [setup_path_drivers $setup_goal] {
+    set master [get_property $cell ref_name]
+    set before [setup_worst max]
+    replace_cell $cell [regsub {_L$} $master _SL]
+    if { [setup_worst max] < $before || [setup_worst min] < $hold_floor } {
+      replace_cell $cell $master
+    } else {
+      incr kept
+    }
+    if { [setup_worst max] >= $setup_goal } {
+      break
+    }
+  }
+  incr setup_swaps $kept
+  if { $kept == 0 } {
+    break
+  }
+}
+utl::report [format "Setup result: worst slack %.1f ps, %d threshold swaps" \
+  [setup_worst max] $setup_swaps]
+
+# ==================================================================
 # Result
 # ==================================================================
 
