@@ -75,3 +75,96 @@ model does not hold resets to that width and does not check it.
 The limits now plan 48,000 cells as the specification gives, so the size
 check bars a synthesized netlist above 72,000 cells instead of 144,000, and
 ``signoff/pending`` is empty.
+
+5  Base layout R07
+==================
+
+R07 rebuilt the base from synthesis of commit 2986e38 with the flow of
+commit d1cf8a3 (`make final`, 12 threads). Global route ended with no
+overflow at +5.3 ps setup and +13.1 ps hold. The first detailed route went
+from 16,312 violations to 0 in 55 minutes. The routed repair inserted 170
+hold buffers and 2 fanout buffers, and its full reroute went from 16,081
+violations to 0 in 60 minutes. The trim stage then left four setup misses
+at SS:
+
+.. code-block:: text
+
+   Clock trim round 0: slow 241.9 to 311.3 (69.4) fast 167.3 to 217.5 (50.1), worst slack -9.7 ps
+   Startpoint: u_arbiter.fill_wait[1]$_SDFF_PN0_
+   Endpoint: u_registers.u_core_registers.event_merged[2]$_SDFF_PP0_
+        1    1.1   73.4  141.2  661.6 ^ _52867_/Y (NAND3x1_ASAP7_75t_L)
+                              -9.7   slack (VIOLATED)
+
+The four endpoints are MERGED count events, fed from the fill block through
+the pick and the merge, and 141 ps of the path is one wire from a 34-load
+buffer to a NAND3. The path has no logic that a change on a routed database
+could shorten without new wires, so the trim stage now swaps LVT drivers on
+paths short of +5 ps to SLVT, which keeps footprints and wires, and keeps a
+swap only if setup does not worsen and hold stays at its floor (commit
+10e3454). Only the trim stage and the finishing stages were run again:
+
+.. code-block:: text
+
+   Setup round 0: worst slack -9.7 ps
+   Setup round 1: worst slack 6.3 ps
+   Setup result: worst slack 6.3 ps, 3 threshold swaps
+
+Table 1 compares the flow's own figures of R07 with R06, which was built on
+R05's routing (global route at +4.2 ps setup and +13.7 ps hold).
+
+.. table:: Table 1  R07 against R06, the flow's own figures
+
+   ================================  =============  =============
+   Figure                            R06            R07
+   ================================  =============  =============
+   Setup after the tree, SS (ps)     n/a            +4.9
+   Setup at global route, SS (ps)    n/a            +5.3
+   Hold at global route, FF (ps)     n/a            +13.1
+   Overflow at global route          0              0
+   Router violations at the end      0              0
+   Setup, extracted, SS (ps)         +14.0          +6.3
+   Hold, extracted, FF (ps)          +6.9           +5.0
+   Insertion, extracted, SS (ps)     308.8          311.3
+   Skew, extracted, SS / FF (ps)     66.7 / 47.3    69.4 / 50.1
+   SLVT share                        2.1%           1.8%
+   Cells                             49,717         50,331
+   ================================  =============  =============
+
+6  Sign-off of the base, S13
+============================
+
+S13 ran the whole sign-off on R07 with the new limits
+(`signoff run signoff/tex_sampler.toml -j 3 --record`, 64 minutes beside the
+ECO's layout run):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  slack        36 of 36 items passed, 1790 s
+   PASS  drc          3 of 3 items passed, 3795 s
+   PASS  mutants      2 of 2 items passed, 3823 s
+   SIGNOFF PASS tex_sampler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The size check read ``37591 cells (at most 72000), buffers and ties aside;
+48000 planned``. Setup at SS is +6.3 ps on the same MERGED event path, hold
+at FF +8.2 ps on a fill data input, and the workload power 117.1 mW. The
+project's own checks passed on R07 (`make own-checks`).
+
+The mutant draw changed with the RTL and left four survivors, 26 of 30, the
+bar:
+
+.. code-block:: text
+
+   note: survivor 7 (all): rtl/tex_clock_gate.sv:17: g_bank[1].u_bank.u_data_gate.enable_latched stuck at 1
+   note: survivor 9 (all): rtl/tex_grant_pipeline.sv:52: u_grant.valid_s2 stuck at 1
+   note: survivor 17 (all): rtl/tex_ring_node.sv:152: u_registers.u_ring_node.write_request_history[0] stuck at 0 (Yosys's $dff, pin Q, bit 0 of 2)
+   note: survivor 30 (all): rtl/tex_arbiter.sv:147: '|(eligible & bank_column[b])' stuck at 1 in '~claim_banks[b] & (|(eligible & bank_column[b]))', in the logic of g_bank[2].u_bank.read_request
+
+Survivors 7, 9 and 30 hold a clock gate open, a stage valid bit high or an
+SRAM read request high, and as in b08_eco_signoff.rst, section 5, none
+changes an output. Survivor 17 is new. The request history keeps the ring
+from raising a request while a stale acknowledge may still be on its way
+after a ring reset. A copy of the protocol model without the history still
+passed messages_ring, so at the block's clock ratio and with the minimum
+reset widths no sequence at the ports was found that shows it, and no test
+was added. It stays listed.

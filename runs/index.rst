@@ -49,6 +49,12 @@ the file named in the first column.
    C01 first detailed route   drt         n/a       n/a         n/a       n/a       0       49,580  n/a
    C02 rebuilt R06, finished  final       +14.0     0.0         +6.9      n/a       0       49,717  6,135.6
    C02 ECO stage              drt         n/a       n/a         n/a       n/a       16,206  49,735  n/a
+   R07 clock tree             cts         +4.9      0.0         +0.8      n/a       n/a     48,465  n/a
+   R07 global route           grt         +5.3      0.0         +13.1     0         n/a     50,159  n/a
+   R07 detailed route         drt         n/a       n/a         n/a       n/a       0       50,159  n/a
+   R07 routed repair          drt         n/a       n/a         n/a       n/a       0       50,331  n/a
+   R07 trimmed, extracted     final       -9.7      -26.6       +5.0      n/a       0       50,331  n/a
+   R07 setup swaps            final       +6.3      0.0         +5.0      n/a       0       50,331  6,195.3
    =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -66,7 +72,10 @@ The border-tap ECO's layouts E01 and E02 on R06, with their sign-off runs S08
 and S09, are described in b08_eco_signoff.rst. The sign-off runs S10 and S11, which repeat
 S07 and S09 with the testbench of commit 8bea86c, the clean rebuilds C01
 and C02, and the run S12 on C02's rebuilt base are described in
-b09_bench_and_rebuild.rst. C01 stopped with its machine during the
+b09_bench_and_rebuild.rst. The rebuild R07 of the base on the RTL of
+commit 2986e38, its trim with setup swaps, the ECO E03 on it and the
+sign-off runs S13 and S14 are described in b10_lanes_and_power_up.rst.
+C01 stopped with its machine during the
 routed repair. C02's ECO row is the router's count after its first pass,
 where the run was left at landing. E01's router reported no
 violation, but ten of its nets had no wires.
