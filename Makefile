@@ -97,7 +97,7 @@ ci: bench-ci bench-ci-eco bench-lanes check-placed check-floorplan early
 
 # The command's verdict and the project's own checks on the final design.
 # Every check runs, and the target fails if any of them failed.
-signoff: final eco-final
+signoff: final eco-final eco-synth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) || status=1; \
