@@ -83,19 +83,19 @@ with.
 ===================
 
 The figures below are those of both revisions as handed off. The base is run
-R06 with its sign-off run S10, and the ECO is run E02 on R06 with its
-sign-off run S11. Both runs gave SIGNOFF PASS.
+R07 with its sign-off run S13, and the ECO is run E03 on R07 with its
+sign-off run S14. Both runs gave SIGNOFF PASS.
 
 .. table:: Table 2  Figures for integration
 
    ====================================  ====================  ====================
-   Figure                                Base (R06, S10)       ECO (E02, S11)
+   Figure                                Base (R07, S13)       ECO (E03, S14)
    ====================================  ====================  ====================
-   ``clk`` insertion delay, SS           308.8 ps              305.3 ps
-   ``clk`` skew, SS / FF                 66.7 ps / 47.3 ps     65.6 ps / 45.5 ps
-   Static drop, VDD / VSS                2.77% / 2.45%         2.77% / 2.45%
-   Power, workload activity, TT          117.2 mW              116.5 mW
-   Cells                                 49,717                49,735
+   ``clk`` insertion delay, SS           311.3 ps              310.4 ps
+   ``clk`` skew, SS / FF                 69.4 ps / 50.1 ps     68.5 ps / 49.9 ps
+   Static drop, VDD / VSS                2.77% / 2.44%         2.77% / 2.44%
+   Power, workload activity, TT          117.1 mW              116.4 mW
+   Cells                                 50,331                50,349
    ====================================  ====================  ====================
 
 The block's own drop of 2.77% leaves 0.23% of the specification's 3% for the

@@ -1106,7 +1106,7 @@ input that carries the loading side, which is either the load term or, where
 resizing swapped like pins, the loading net itself. That input is replaced by
 the NOR of its inverse and the tap's border flag, taken at the D pin of the S1
 border register. The change is one inverter for each distinct loading net and
-sixteen NOR gates, 18 cells on the base of run R06 as on that of run R02. No
+sixteen NOR gates, 18 cells on the bases of runs R02, R06 and R07. No
 flop is added, so the clock tree and the scan chains are untouched.
 
 The new cells are placed beside the gates they drive. Every other cell is

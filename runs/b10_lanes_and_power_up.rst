@@ -168,3 +168,54 @@ after a ring reset. A copy of the protocol model without the history still
 passed messages_ring, so at the block's clock ratio and with the minimum
 reset widths no sequence at the ports was found that shows it, and no test
 was added. It stays listed.
+
+7  ECO layout E03 and its sign-off, S14
+=======================================
+
+E03 ran the ECO script of commit 0b3859d on R07 (`make eco-final`, 12
+threads). It added the same 18 cells, one inverter for each of two loading
+nets and sixteen NOR gates, and legalisation moved none of the base's cells.
+The full reroute went from 16,180 violations after its first pass to 0 in 63
+minutes. The script's own count line prints ``-79662 cells added``, because it
+subtracts the fill cells that it takes out before the edit. The frozen check
+of S14 counts the cells against the base.
+
+The first start of S14 stopped at once:
+
+.. code-block:: text
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/eco/flow/results/asap7/tex_sampler/eco/1_2_yosys.v
+
+The ECO configuration compares its layout with the netlist of the patched
+RTL, which only ``make eco-synth`` builds, and ``make signoff`` did not ask
+for it, so a clean `make signoff` would have failed the same way. The
+``signoff`` target now builds it. S14 then ran on E03
+(`signoff run signoff/tex_sampler_eco.toml -j 6 --record`):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 268 s
+   PASS  slack        36 of 36 items passed, 1233 s
+   PASS  drc          3 of 3 items passed, 2070 s
+   PASS  mutants      2 of 2 items passed, 2038 s
+   SIGNOFF PASS tex_sampler_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change to the clock tree, the placement of the
+base's cells, the pins or the outline. Setup at SS is +13.8 ps, hold at FF
++9.1 ps and the workload power 116.4 mW. The ECO's mutants, drawn on the
+patched sources, left the same four survivors as the base, 26 of 30. The project's own checks passed on E03
+(`make eco-own-checks`).
+
+8  Not done
+===========
+
+`make signoff` was not run from a clean checkout of the final commit. R07's
+trim and finishing stages were run again by hand, with the same make rule,
+after the setup swaps were added to the trim script, and the route stamp was
+written again first, so that the two routing passes were not repeated. The
+hand-off views (`make views eco-views`) were not built from R07 and E03.
+`make model` was run on two threads, not the four of its default. Lane
+counts other than 12 and 16 were run by hand once (15 lanes passed), not in
+CI. No layout at fewer than 16 lanes was made, so the longer arbitration loop
+that the fill claim adds there has not been timed.

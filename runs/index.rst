@@ -55,6 +55,8 @@ the file named in the first column.
    R07 routed repair          drt         n/a       n/a         n/a       n/a       0       50,331  n/a
    R07 trimmed, extracted     final       -9.7      -26.6       +5.0      n/a       0       50,331  n/a
    R07 setup swaps            final       +6.3      0.0         +5.0      n/a       0       50,331  6,195.3
+   E03 ECO on R07             drt         n/a       n/a         n/a       n/a       0       50,349  n/a
+   E03 finished, extracted    final       +13.8     0.0         +5.6      n/a       0       50,349  6,196.9
    =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the

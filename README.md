@@ -13,91 +13,93 @@ on the routed base database.
 
 <img src="doc/layout.png" width="300" alt="Routed tex_sampler: SRAM rows on the north and south edges, logic band between">
 
-The picture is the routed base design of run R06 (runs/index.rst), with the M8
+The picture is the routed base design of run R07 (runs/index.rst), with the M8
 and M9 supply mesh left out: two rows of eight SRAMs against the north and
 south edges in facing pairs, the logic band between them, quad requests
 entering on the west and returns leaving on the east.
 
 ## Status
 
-Both revisions are **signed off**. Sign-off run S10 on run R06 gave
-`SIGNOFF PASS tex_sampler: 28 passed` for the base, and S11 on E02, the
-border-tap ECO applied to R06, gave `SIGNOFF PASS tex_sampler_eco: 29
-passed`. Both ran with the testbench of commit 8bea86c, whose copy
-check after a ring reset catches a mutant that a second draw had left
-(runs/b09_bench_and_rebuild.rst). The earlier runs S07 and S09 passed on the
-same layouts with the older bench. The project's own checks passed on both
-databases. A clean rebuild of the committed files on a new machine (C02)
-reproduced the base with the same flow figures, and S12 on it gave the same
-SIGNOFF PASS with every recorded figure unchanged. The RTL is frozen at
-commit e0328d6. R06 was built with the flow of commit 81ab6ec (routed repair)
-on run R05's routing, flow of commit df847f1, and E02 with the ECO script of
-commit 0b3859d.
+Both revisions are **signed off** on the RTL of commit 2986e38. Sign-off run
+S13 on run R07 gave `SIGNOFF PASS tex_sampler: 28 passed` for the base, and
+S14 on E03, the border-tap ECO applied to R07, gave
+`SIGNOFF PASS tex_sampler_eco: 29 passed`. R07 was built from synthesis with
+the flow of commit 10e3454, whose trim stage swaps three cells to a faster
+threshold to close setup, and E03 with the ECO script of commit 0b3859d. The project's own checks passed on both databases.
+runs/b10_lanes_and_power_up.rst gives the two RTL faults that this layout
+mends and the runs that followed.
+
+The RTL of 2986e38 mends two faults found after the earlier sign-off. Below
+16 tap lanes a fill beat could defer a clean quad that already spent the
+whole 11-cycle reserve, and after power-up the core could apply a write
+request left by the ring side's power-up state. At 16 lanes, which is laid
+out, the fill logic is unchanged. A core reset now withdraws any write it
+meets and the ring refuses writes while it lasts.
 
 The ECO adds 18 cells (16 NOR gates and 2 inverters) and moves none, so
-border taps never enter the pending mask. Its first layout, E01, routed with
-no violation reported, yet ten of its new nets had no wires (S08), because
-incremental global routing had started after the script's edits and so never
-routed them. E02 starts global routing ahead of the edits and fails on any
-unrouted net. runs/b08_eco_signoff.rst gives the tool's lines, and
-runs/b07_fourth_signoff.rst those of the base's closure.
+border taps never enter the pending mask. runs/b08_eco_signoff.rst gives the
+tool's lines of its first layouts, and runs/b07_fourth_signoff.rst those of
+the routed repair.
 
 The following table compares the specification's targets with the measured
 figures of both revisions. Slack, slew, power, IR and clock pin figures are
-sign-off's, from S10 on R06 and S11 on E02, which runs/signoff.csv records.
+sign-off's, from S13 on R07 and S14 on E03, which runs/signoff.csv records.
 Clock insertion, skew and the SLVT share are the flow's extracted figures of
-R06 and E02. Bench and floorplan figures of the base come from the
-clean-clone CI run of commit 010e7ba.
+R07 and E03. The floorplan figures come from `make check-floorplan` on R07's
+placement.
 
-| Target | Specification | Base (R06, S10) | ECO (E02, S11) |
+| Target | Specification | Base (R07, S13) | ECO (E03, S14) |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +14.0 ps | +15.8 ps |
-| Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +6.9 ps | +6.6 ps |
-| Throughput without conflicts | 100% | 100% (CI) | 100% (S11) |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (CI) | 8 cycles (S11) |
+| Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +6.3 ps | +13.8 ps |
+| Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +8.2 ps | +9.1 ps |
+| Throughput without conflicts | 100% | 100% (S13) | 100% (S14) |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S13); at most 11 at 12 lanes (`make bench-lanes`) | 8 cycles (S14) |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | met |
-| Core insertion delay | at most 350 ps | 308.8 ps at SS | 305.3 ps at SS |
-| Core skew, SRAM clock pins included | at most 80 ps | 66.7 ps at SS, 47.3 ps at FF | 65.6 ps at SS, 45.5 ps at FF |
-| Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met, port registers within 37.6 ps of the mean (limit 47.05) | met, within 36.1 ps |
-| SLVT share | at most 25% of cells | 2.1% | 2.1% |
-| Outline and utilization | 1.2 : 1, 48% | 169.2 x 203.0 um (1.200), 48.9% at floorplan (CI) | unchanged |
+| Core insertion delay | at most 350 ps | 311.3 ps at SS | 310.4 ps at SS |
+| Core skew, SRAM clock pins included | at most 80 ps | 69.4 ps at SS, 50.1 ps at FF | 68.5 ps at SS, 49.9 ps at FF |
+| Port budgets req, ret / fill / ring | 375 / 470 / 2250 ps | met, port registers within 33.8 ps of the mean (limit 47.05) | met, within 32.9 ps |
+| SLVT share | at most 25% of cells | 1.8% | 1.8% |
+| Outline and utilization | 1.2 : 1, 48% | 169.45 x 203.04 um (1.198), 49.0% at floorplan | unchanged |
 | Routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 signal, M8/M9 mesh | unchanged |
-| Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.45% VSS | 2.77% VDD, 2.45% VSS |
-| Power, workload activity at TT | none given | 117.2 mW | 116.5 mW |
-| Cells as placed | about 48,000 | 49,717 after routing, 6,055 of them hold buffers | 49,735 |
+| Static IR drop per rail, 3 mW a bank | at most 3% | 2.77% VDD, 2.44% VSS | 2.77% VDD, 2.44% VSS |
+| Power, workload activity at TT | none given | 117.1 mW | 116.4 mW |
+| Cells as placed | about 48,000 | 50,331 after routing, 6,839 of them hold buffers | 50,349 |
 | ECO cells added or moved, clock tree frozen | at most 200 | n/a | 18 added, 0 moved, tree unchanged |
 | DRC, LVS | clean | pass | pass |
-| Clock pin slew (sign-off) | 60 ps | 53.4 ps at TT | 50.8 ps at TT |
-| Data slew (library) | 320 ps | 279.8 ps at SS | 286.8 ps at SS |
+| Clock pin slew (sign-off) | 60 ps | 45.0 ps at TT | 44.5 ps at TT |
+| Data slew (library) | 320 ps | 287.0 ps at SS | 285.6 ps at SS |
 
 ## What is closed and what is open
 
-Closed on both revisions: every sign-off check (S10 and S11), and the
-project's own checks on R06 and on E02: the scan shift simulation through all
+Closed on both revisions: every sign-off check (S13 and S14), and the
+project's own checks on R07 and on E03: the scan shift simulation through all
 nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
-four-state reset simulation, the clock tree check, the SLVT share and the
-shift clock check. The bench passes all twelve runs on the RTL and on both
-netlists, coverage reaches the 90% bar and runs in CI, and the bench catches
-27 of 30 drawn mutants on the base. The three survivors on each revision only
-hold a clock-gate enable or an SRAM read enable open, which no port can show.
-A second draw (seed 2) is caught but for one mutant that acts only while
-`scan_en` is 1, which no run of a bench that also runs on the netlists can
-raise. A third draw (seed 3) leaves three survivors on each revision, each of
-which only loads a register that no output reads before its next load.
-The protocol models pass (`make model`). `make views` and `make eco-views`
-built the twelve views of each revision from R06 and E02, with each timing
-model in a session of its own. CI (`.ci/run`) passed with an empty HOME from
-a clean clone of commit 010e7ba in 16 minutes.
+four-state reset simulation with the two resets released together, apart and
+in the power-up order, the clock tree check, the SLVT share and the shift
+clock check. The bench passes all twelve runs on the RTL and on both
+netlists, `make bench-lanes` passes at 12 lanes, coverage reaches the 90% bar
+and runs in CI, and the bench catches 26 of 30 drawn mutants on the base, the
+bar. Three survivors only hold a clock-gate enable, a stage valid bit or an
+SRAM read request high, which no port can show. The fourth holds the ring
+node's request history at 0, which matters only when a ring reset meets an
+acknowledge on its way, and the protocol model passes without that history
+at the block's clock ratio. The protocol models pass (`make model`). CI
+(`.ci/run`) passed with an empty HOME from a clean clone of commit bb3bb89
+in 19 minutes. The later commits change only documents, run records and
+the prerequisites of `make signoff`, which CI does not run.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
 for the chip grid above the block. The routed repair and the ECO script carry
 the same ten lines that take every net's wires off and route again, which
-could be one shared script. The clean rebuild has reproduced the base only.
-Its ECO stage had not finished when the figures above were written, so E02
-still rests on the build of the earlier machine. The locked limits plan
-96,000 cells where the specification plans 48,000, which `signoff/pending`
-lists.
+could be one shared script. R07's trim and finishing stages were run again by
+hand after the setup swaps were added to the trim script, so R07 is not the
+product of one uninterrupted `make`, and `make signoff` has not been run from
+a clean checkout of the current commit. Below 16 lanes the fill claim sits
+in the arbitration loop and has not been laid out, the cycle-exact model
+covers 16 lanes only, and the power-up state of the ring side can be set only
+in the `make bench-lanes` build. The hand-off views (`make views eco-views`)
+were not built from R07 and E03.
 
 The block is one hardened level, so flat timing across a hierarchy does
 not apply.
@@ -116,8 +118,9 @@ Debian package `rumur`. Nothing else is downloaded.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | bench, coverage and mutants of both revisions, flow through placement, placed-design checks, early sign-off run |
+| `make ci` | bench, coverage and mutants of both revisions, the 12-lane bench, flow through placement, placed-design checks, early sign-off run |
 | `make bench`, `make bench-eco` | `signoff run --only lock,design,bench` on the base and on the patched RTL |
+| `make bench-lanes` | the bench at 12 tap lanes with Verilator, and the power-up test with the ring side's power-up state set |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth floorplan place` | the flow stages; databases under `build/flow/` |
 | `make final` | clock tree, routing, routed repair, skew trim and GDS; databases under `build/backend/` (`BACKEND_ROUTE_ECO=0` leaves the repair out) |
