@@ -1481,6 +1481,12 @@ module tex_sampler_tb;
   endfunction
 
   // Aligned 4 x 4 block, one tap on each of the sixteen banks
+  // Pixels two texels apart from (x, y), wrapped into the 32 x 32 window
+  function automatic void set_spread_pixels(tex_request request, input int x, input int y);
+    for (int p = 0; p < 4; p++)
+      request.set_pixel(p, (x + 2 * (p % 2)) % 32, (y + 2 * (p / 2)) % 32);
+  endfunction
+
   function automatic tex_request block_quad(input int slot, input int component);
     tex_request request;
     int         x;
@@ -1489,8 +1495,7 @@ module tex_sampler_tb;
     request.offset_enable = 1'b0;
     x = 4 * pick(0, 7);
     y = 4 * pick(0, 7);
-    for (int p = 0; p < 4; p++)
-      request.set_pixel(p, x + 2 * (p % 2), y + 2 * (p / 2));
+    set_spread_pixels(request, x, y);
     return request;
   endfunction
 
@@ -1500,8 +1505,7 @@ module tex_sampler_tb;
     tex_request request;
     request = simple_quad(slot, pick(0, 3));
     request.offset_enable = 1'b0;
-    for (int p = 0; p < 4; p++)
-      request.set_pixel(p, (x + 2 * (p % 2)) % 32, (y + 2 * (p / 2)) % 32);
+    set_spread_pixels(request, x, y);
     return request;
   endfunction
 
