@@ -53,7 +53,7 @@ placement.
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +6.3 ps | +13.8 ps |
 | Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +8.2 ps | +9.1 ps |
 | Throughput without conflicts | 100% | 100% (S13) | 100% (S14) |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S13); at most 11 at 12 lanes (`make bench-lanes`) | 8 cycles (S14) |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S13); at most 11 at 12 lanes (`make bench-lanes`, CI of bb3bb89) | 8 cycles (S14) |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | met |
 | Core insertion delay | at most 350 ps | 311.3 ps at SS | 310.4 ps at SS |
 | Core skew, SRAM clock pins included | at most 80 ps | 69.4 ps at SS, 50.1 ps at FF | 68.5 ps at SS, 49.9 ps at FF |
@@ -83,7 +83,9 @@ bar. Three survivors only hold a clock-gate enable, a stage valid bit or an
 SRAM read request high, which no port can show. The fourth holds the ring
 node's request history at 0, which matters only when a ring reset meets an
 acknowledge on its way, and the protocol model passes without that history
-at the block's clock ratio. The protocol models pass (`make model`). CI
+at the block's clock ratio. The protocol models pass (`make model`). `make views eco-views` built the
+hand-off views of R07 and E03 (GDS, LEF, netlist, Liberty and SPEF at three
+corners, SDC of both modes), each timing model in a session of its own. CI
 (`.ci/run`) passed with an empty HOME from a clean clone of commit bb3bb89
 in 19 minutes. The later commits change only documents, run records and
 the prerequisites of `make signoff`, which CI does not run.
@@ -98,8 +100,8 @@ product of one uninterrupted `make`, and `make signoff` has not been run from
 a clean checkout of the current commit. Below 16 lanes the fill claim sits
 in the arbitration loop and has not been laid out, the cycle-exact model
 covers 16 lanes only, and the power-up state of the ring side can be set only
-in the `make bench-lanes` build. The hand-off views (`make views eco-views`)
-were not built from R07 and E03.
+in the `make bench-lanes` build. `signoff/pending` lists each of these open
+items with its figure.
 
 The block is one hardened level, so flat timing across a hierarchy does
 not apply.
