@@ -213,10 +213,10 @@ patched sources, left the same four survivors as the base, 26 of 30. The project
 `make signoff` was not run from a clean checkout of the final commit. R07's
 trim and finishing stages were run again by hand, with the same make rule,
 after the setup swaps were added to the trim script, and the route stamp was
-written again first, so that the two routing passes were not repeated. `make views
-eco-views` built the hand-off views of R07 and E03 after S14, and they were
-not read back into any check.
-`make model` was run on two threads, not the four of its default. Lane
+written again first, so that the two routing passes were not repeated.
+`make views eco-views` built the hand-off views of R07 and E03 after S14, and
+they were not read back into any check. `make model` was run on two threads,
+not the four of its default. Lane
 counts other than 12 and 16 were run by hand once (15 lanes passed), not in
 CI. No layout at fewer than 16 lanes was made, so the longer arbitration loop
 that the fill claim adds there has not been timed.
