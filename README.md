@@ -86,9 +86,9 @@ acknowledge on its way, and the protocol model passes without that history
 at the block's clock ratio. The protocol models pass (`make model`). `make views eco-views` built the
 hand-off views of R07 and E03 (GDS, LEF, netlist, Liberty and SPEF at three
 corners, SDC of both modes), each timing model in a session of its own. CI
-(`.ci/run`) passed with an empty HOME from a clean clone of commit bb3bb89
-in 19 minutes. The later commits change only documents, run records and
-the prerequisites of `make signoff`, which CI does not run.
+(`.ci/run`) passed with an empty HOME from a clean clone of commit e2db612
+in 16 minutes. The later commits change only `signoff/pending` and this
+file.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
