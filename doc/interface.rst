@@ -767,7 +767,7 @@ m+2 to n+1.
 - A write posted before the reset may be applied or withdrawn, which is free. It
   is never applied twice.
 - Reads of STATUS served from edge n+2 on return write_pending = 0 until the
-  next write is posted.
+  next write is posted, except while a core reset holds it at 1 (section 6.1).
 - The core is not affected. CONTROL and the counters keep their values and the
   counters keep counting. Quads and beats flow as usual.
 
