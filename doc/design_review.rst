@@ -289,7 +289,7 @@ and run on the design as built. Table 2 gives the result.
 3  Cases found after sign-off
 =============================
 
-Three further cases came up after both revisions had been signed off, two
+Three further cases came up after sign-off runs S10 and S11 had passed, two
 from worked examples against the specification and one from reading the RTL
 of the first fix. Table 3 gives them.
 

@@ -76,15 +76,17 @@ The timing models take no on-chip variation. ``write_timing_model`` sets the
 SDC's derates aside, so the top must apply its own 5% derate to the block's
 arcs as to its own cells. The SRAM macro has only a typical view, which stands
 in at every corner. ASAP7 has one set of extraction rules, so the three SPEF
-files are the same extraction, which is also the one the block was signed off
-with.
+files are the same extraction, which is also the one that sign-off runs
+use.
 
 5  Measured figures
 ===================
 
 The figures below are those of both revisions as handed off. The base is run
 R07 with its sign-off run S13, and the ECO is run E03 on R07 with its
-sign-off run S14. Both runs gave SIGNOFF PASS.
+sign-off run S14. Both runs gave SIGNOFF PASS, but R07's trim and finishing
+stages were run again by hand, so neither database is the product of one
+clean run of ``make signoff`` and the block is not yet signed off.
 
 .. table:: Table 2  Figures for integration
 

@@ -20,21 +20,21 @@ entering on the west and returns leaving on the east.
 
 ## Status
 
-Both revisions are **signed off** on the RTL of commit 2986e38. Sign-off run
-S13 on run R07 gave `SIGNOFF PASS tex_sampler: 28 passed` for the base, and
-S14 on E03, the border-tap ECO applied to R07, gave
-`SIGNOFF PASS tex_sampler_eco: 29 passed`. R07 was built from synthesis with
-the flow of commit 10e3454, whose trim stage swaps three cells to a faster
-threshold to close setup, and E03 with the ECO script of commit 0b3859d. The project's own checks passed on both databases.
-runs/b10_lanes_and_power_up.rst gives the two RTL faults that this layout
-mends and the runs that followed.
+The design is **not signed off**. The specification counts it signed off
+when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at
+both levels and the project's own checks pass, and no such run of the current
+RTL and flow has finished yet. Sign-off runs S13 on R07 and S14 on E03 gave
+`SIGNOFF PASS tex_sampler: 28 passed` and
+`SIGNOFF PASS tex_sampler_eco: 29 passed`, and the project's own checks
+passed on both databases. R07's trim and finishing stages were, however, run
+again by hand after the setup swaps were added to the trim script, and the
+two routing passes were not repeated, so neither database is the product of
+the committed flow in one run. `signoff/pending` keeps this as
+`clean_rebuild`.
 
-The RTL of 2986e38 mends two faults found after the earlier sign-off. Below
-16 tap lanes a fill beat could defer a clean quad that already spent the
-whole 11-cycle reserve, and after power-up the core could apply a write
-request left by the ring side's power-up state. At 16 lanes, which is laid
-out, the fill logic is unchanged. A core reset now withdraws any write it
-meets and the ring refuses writes while it lasts.
+R07 was built from synthesis with the RTL of commit 2986e38 and the flow of
+commit 10e3454, whose trim stage swaps three cells to a faster threshold to
+close setup, and E03 with the ECO script of commit 0b3859d.
 
 The ECO adds 18 cells (16 NOR gates and 2 inverters) and moves none, so
 border taps never enter the pending mask. runs/b08_eco_signoff.rst gives the
@@ -71,8 +71,9 @@ placement.
 
 ## What is closed and what is open
 
-Closed on both revisions: every sign-off check (S13 and S14), and the
-project's own checks on R07 and on E03: the scan shift simulation through all
+Passed on both revisions, on databases that are not yet the product of one
+clean `make signoff`: every sign-off check (S13 and S14), and the project's
+own checks on R07 and on E03: the scan shift simulation through all
 nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
 four-state reset simulation with the two resets released together, apart and
 in the power-up order, the clock tree check, the SLVT share and the shift
@@ -87,8 +88,8 @@ at the block's clock ratio. The protocol models pass (`make model`). `make views
 hand-off views of R07 and E03 (GDS, LEF, netlist, Liberty and SPEF at three
 corners, SDC of both modes), each timing model in a session of its own. CI
 (`.ci/run`) passed with an empty HOME from a clean clone of commit e2db612
-in 16 minutes. The later commits change only `signoff/pending` and this
-file.
+in 16 minutes. The later commits change only `signoff/pending`, this file
+and the interface specification.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
