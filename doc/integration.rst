@@ -82,16 +82,15 @@ use.
 5  Measured figures
 ===================
 
-The figures below are those of both revisions as handed off. The base is run
-R07 with its sign-off run S13, and the ECO is run E03 on R07 with its
-sign-off run S14. Both runs gave SIGNOFF PASS, but R07's trim and finishing
-stages were run again by hand, so neither database is the product of one
-clean run of ``make signoff`` and the block is not yet signed off.
+The figures below are those of both revisions as handed off, from run C03,
+one ``make signoff`` from a clean checkout, with its sign-off runs S15 on the
+base and S16 on the ECO. Both gave SIGNOFF PASS. C03's layouts equal R07 and
+E03, from which the hand-off views were built.
 
 .. table:: Table 2  Figures for integration
 
    ====================================  ====================  ====================
-   Figure                                Base (R07, S13)       ECO (E03, S14)
+   Figure                                Base (C03, S15)       ECO (C03, S16)
    ====================================  ====================  ====================
    ``clk`` insertion delay, SS           311.3 ps              310.4 ps
    ``clk`` skew, SS / FF                 69.4 ps / 50.1 ps     68.5 ps / 49.9 ps

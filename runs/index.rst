@@ -57,6 +57,8 @@ the file named in the first column.
    R07 setup swaps            final       +6.3      0.0         +5.0      n/a       0       50,331  6,195.3
    E03 ECO on R07             drt         n/a       n/a         n/a       n/a       0       50,349  n/a
    E03 finished, extracted    final       +13.8     0.0         +5.6      n/a       0       50,349  6,196.9
+   C03 base, make signoff     final       +6.3      0.0         +5.0      n/a       0       50,331  6,195.3
+   C03 ECO, make signoff      final       +13.8     0.0         +5.6      n/a       0       50,349  6,196.9
    =========================  ==========  ========  ==========  ========  ========  ======  ======  ========
 
 Placement slack is with ideal clocks. Hold is not judged before the
@@ -77,6 +79,8 @@ and C02, and the run S12 on C02's rebuilt base are described in
 b09_bench_and_rebuild.rst. The rebuild R07 of the base on the RTL of
 commit 2986e38, its trim with setup swaps, the ECO E03 on it and the
 sign-off runs S13 and S14 are described in b10_lanes_and_power_up.rst.
+The clean run C03 of ``make signoff`` with its sign-off runs S15 and S16 is
+described in b11_clean_signoff.rst.
 C01 stopped with its machine during the
 routed repair. C02's ECO row is the router's count after its first pass,
 where the run was left at landing. E01's router reported no

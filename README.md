@@ -20,21 +20,15 @@ entering on the west and returns leaving on the east.
 
 ## Status
 
-The design is **not signed off**. The specification counts it signed off
-when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at
-both levels and the project's own checks pass, and no such run of the current
-RTL and flow has finished yet. Sign-off runs S13 on R07 and S14 on E03 gave
-`SIGNOFF PASS tex_sampler: 28 passed` and
-`SIGNOFF PASS tex_sampler_eco: 29 passed`, and the project's own checks
-passed on both databases. R07's trim and finishing stages were, however, run
-again by hand after the setup swaps were added to the trim script, and the
-two routing passes were not repeated, so neither database is the product of
-the committed flow in one run. `signoff/pending` keeps this as
-`clean_rebuild`.
-
-R07 was built from synthesis with the RTL of commit 2986e38 and the flow of
-commit 10e3454, whose trim stage swaps three cells to a faster threshold to
-close setup, and E03 with the ECO script of commit 0b3859d.
+Both revisions are **signed off**. Run C03, one `make signoff` from a clean
+checkout of commit 093fed6, rebuilt the base and the border-tap ECO and gave
+`SIGNOFF PASS tex_sampler: 28 passed` (S15) and
+`SIGNOFF PASS tex_sampler_eco: 29 passed` (S16), and the project's own checks
+passed on both databases. Its layouts equal R07 and E03 in every figure that
+the flow reports. The RTL is that of commit 2986e38, the flow that of commit
+10e3454, whose trim stage swaps three cells to a faster threshold to close
+setup, and the ECO script that of commit 0b3859d. runs/b11_clean_signoff.rst
+gives the tool's lines.
 
 The ECO adds 18 cells (16 NOR gates and 2 inverters) and moves none, so
 border taps never enter the pending mask. runs/b08_eco_signoff.rst gives the
@@ -43,17 +37,17 @@ the routed repair.
 
 The following table compares the specification's targets with the measured
 figures of both revisions. Slack, slew, power, IR and clock pin figures are
-sign-off's, from S13 on R07 and S14 on E03, which runs/signoff.csv records.
-Clock insertion, skew and the SLVT share are the flow's extracted figures of
-R07 and E03. The floorplan figures come from `make check-floorplan` on R07's
-placement.
+sign-off's, from S15 and S16 of run C03, and runs/signoff.csv records the
+same figures from S13 and S14. Clock insertion, skew and the SLVT share are
+the flow's extracted figures of C03. The floorplan figures come from
+`make check-floorplan` on C03's placement.
 
-| Target | Specification | Base (R07, S13) | ECO (E03, S14) |
+| Target | Specification | Base (C03, S15) | ECO (C03, S16) |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +6.3 ps | +13.8 ps |
 | Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +8.2 ps | +9.1 ps |
-| Throughput without conflicts | 100% | 100% (S13) | 100% (S14) |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S13); at most 11 at 12 lanes (`make bench-lanes`, CI of bb3bb89) | 8 cycles (S14) |
+| Throughput without conflicts | 100% | 100% (S15) | 100% (S16) |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S15); at most 11 at 12 lanes (`make bench-lanes`, CI of bb3bb89) | 8 cycles (S16) |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | met |
 | Core insertion delay | at most 350 ps | 311.3 ps at SS | 310.4 ps at SS |
 | Core skew, SRAM clock pins included | at most 80 ps | 69.4 ps at SS, 50.1 ps at FF | 68.5 ps at SS, 49.9 ps at FF |
@@ -71,9 +65,8 @@ placement.
 
 ## What is closed and what is open
 
-Passed on both revisions, on databases that are not yet the product of one
-clean `make signoff`: every sign-off check (S13 and S14), and the project's
-own checks on R07 and on E03: the scan shift simulation through all
+Closed on both revisions, in run C03: every sign-off check (S15 and S16),
+and the project's own checks on both databases: the scan shift simulation through all
 nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
 four-state reset simulation with the two resets released together, apart and
 in the power-up order, the clock tree check, the SLVT share and the shift
@@ -95,10 +88,11 @@ Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
 for the chip grid above the block. The routed repair and the ECO script carry
 the same ten lines that take every net's wires off and route again, which
-could be one shared script. R07's trim and finishing stages were run again by
-hand after the setup swaps were added to the trim script, so R07 is not the
-product of one uninterrupted `make`, and `make signoff` has not been run from
-a clean checkout of the current commit. Below 16 lanes the fill claim sits
+could be one shared script. Setup closes at +6.3 ps only through three
+threshold swaps on the routed base, and C03's lock check was not applicable
+because the clone had no locked limits beside it (the same check passed on
+this checkout). The hand-off views come from R07 and E03, which equal C03's
+layouts, and were not built in C03. Below 16 lanes the fill claim sits
 in the arbitration loop and has not been laid out, the cycle-exact model
 covers 16 lanes only, and the power-up state of the ring side can be set only
 in the `make bench-lanes` build. `signoff/pending` lists each of these open
