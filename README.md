@@ -81,8 +81,8 @@ at the block's clock ratio. The protocol models pass (`make model`). `make views
 hand-off views of R07 and E03 (GDS, LEF, netlist, Liberty and SPEF at three
 corners, SDC of both modes), each timing model in a session of its own. CI
 (`.ci/run`) passed with an empty HOME from a clean clone of commit e2db612
-in 16 minutes. The later commits change only `signoff/pending`, this file
-and the interface specification.
+in 16 minutes. The later commits change only documents, run records and
+`signoff/pending`.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
