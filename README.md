@@ -37,8 +37,8 @@ the routed repair.
 
 The following table compares the specification's targets with the measured
 figures of both revisions. Slack, slew, power, IR and clock pin figures are
-sign-off's, from S15 and S16 of run C03, and runs/signoff.csv records the
-same figures from S13 and S14. Clock insertion, skew and the SLVT share are
+sign-off's, from S15 and S16 of run C03 on commit 093fed6, and
+runs/signoff.csv records the same figures from S13 and S14. Clock insertion, skew and the SLVT share are
 the flow's extracted figures of C03. The floorplan figures come from
 `make check-floorplan` on C03's placement.
 
@@ -66,8 +66,8 @@ the flow's extracted figures of C03. The floorplan figures come from
 ## What is closed and what is open
 
 Closed on both revisions, in run C03: every sign-off check (S15 and S16),
-and the project's own checks on both databases: the scan shift simulation through all
-nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
+and the project's own checks on both databases: the scan shift simulation
+through all nine chains (562 or 563 flops in each core chain, 230 in the ring chain), the
 four-state reset simulation with the two resets released together, apart and
 in the power-up order, the clock tree check, the SLVT share and the shift
 clock check. The bench passes all twelve runs on the RTL and on both
