@@ -47,7 +47,7 @@ the flow's extracted figures of C03. The floorplan figures come from
 | Core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, slack >= 0 | +6.3 ps | +13.8 ps |
 | Hold at FF, 8 ps uncertainty, func and shift | slack >= 0 | +8.2 ps | +9.1 ps |
 | Throughput without conflicts | 100% | 100% (S15) | 100% (S16) |
-| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S15); at most 11 at 12 lanes (`make bench-lanes`, CI of bb3bb89) | 8 cycles (S16) |
+| Latency, quad without conflicts | at most 11 cycles | 8 cycles, at most 9 under a fill stream (S15); at most 11 at 12 lanes (`make bench-lanes`, CI of 5edc91f) | 8 cycles (S16) |
 | Ring clock | 200 MHz | met, 5.0 ns in `func` | met |
 | Core insertion delay | at most 350 ps | 311.3 ps at SS | 310.4 ps at SS |
 | Core skew, SRAM clock pins included | at most 80 ps | 69.4 ps at SS, 50.1 ps at FF | 68.5 ps at SS, 49.9 ps at FF |
@@ -80,9 +80,8 @@ acknowledge on its way, and the protocol model passes without that history
 at the block's clock ratio. The protocol models pass (`make model`). `make views eco-views` built the
 hand-off views of R07 and E03 (GDS, LEF, netlist, Liberty and SPEF at three
 corners, SDC of both modes), each timing model in a session of its own. CI
-(`.ci/run`) passed with an empty HOME from a clean clone of commit e2db612
-in 16 minutes. The later commits change only documents, run records and
-`signoff/pending`.
+(`.ci/run`) passed with an empty HOME from a clean clone of commit 5edc91f
+in 15 minutes. The later commits change only this file.
 
 Open or noted: the Liberty models carry no derate, so the top applies its own
 (doc/integration.rst, section 4). The IR drop of 2.77% leaves 0.23% of the 3%
